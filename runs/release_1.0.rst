@@ -1,7 +1,7 @@
 Release 1.0
 ===========
 
-Release 1.0 is commit ``0acf6d4``, tagged ``v1.0``, the commit of the sign-off of record
+Release 1.0 is commit ``0acf6d4``, the commit of the sign-off of record
 (``signoff_record.rst``). Its clean ``make signoff`` (run make-signoff-1,
 21:03:45 to 22:44:17 UTC) gave SIGNOFF PASS at both levels with every own
 check passing, and ``make handoff`` built every view of both levels from the

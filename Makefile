@@ -219,6 +219,23 @@ lane-reports-fault: $(LANE)/final.def $(LANE_SPEF)
 	sed -E '/^COMPONENTS/,/^END COMPONENTS/s/_ASAP7_75t_L /_ASAP7_75t_SL /' $(LANE)/final.def > $(LANE)/reports/fault_layout.def
 	$(call expect_failure,$(call lane_layout_report,$(LANE)/reports/fault_layout.def),layout,FAIL SLVT share)
 
+# Count the scan links of both routed levels by clock leaf, with the hold buffers on them
+.PHONY: scan-links scan-links-fault
+scan_links_report = LINKS_DEF=$(1) LINKS_LEF="$(2)" openroad -no_splash -exit scripts/scan_links.tcl
+scan-links: $(LANE)/reports/scan_links.txt $(TOP)/reports/scan_links.txt
+$(LANE)/reports/scan_links.txt: $(LANE)/final.def scripts/scan_links.tcl
+	@mkdir -p $(@D)
+	$(call scan_links_report,$<,) > $@.log 2>&1 && grep "^scan_links:" $@.log > $@ && cat $@
+$(TOP)/reports/scan_links.txt: $(TOP)/final.def $(LANE)/abstract/ulc_lane.lef scripts/scan_links.tcl
+	@mkdir -p $(@D)
+	$(call scan_links_report,$<,$(LANE)/abstract/ulc_lane.lef) > $@.log 2>&1 && grep "^scan_links:" $@.log > $@ && cat $@
+
+# Show the count failing on a missing layout
+scan-links-fault:
+	@mkdir -p build/checks
+	! $(call scan_links_report,$(LANE)/missing.def,) > build/checks/scan_links_fault.log 2>&1
+	grep -q "^scan_links: missing input" build/checks/scan_links_fault.log && echo "scan-links-fault: failed as it must"
+
 # Draw the routed lane, in few colours so that the picture stays small
 lane-final-picture: $(LANE)/final.png
 $(LANE)/final.png: $(LANE)/final.def flow/common/picture.tcl

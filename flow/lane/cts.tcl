@@ -25,6 +25,15 @@ detailed_placement
 set ::clock_tree_built 1
 read_mode_constraints $::env(LANE_SDC) $::env(LANE_SHIFT_SDC) $lane_timing_corners
 estimate_parasitics -placement
+
+# Stitch the chains again leaf by leaf, latest leaf first, so that links between leaves need no hold buffers
+source $flow_dir/common/scan_stitch.tcl
+stitch_scan_chains_by_leaf $lane_scan_chains $lane_scan_async_ports [get_ports scan_en] $build/scan_chains.txt \
+    $lane_scan_leaf_window
+estimate_parasitics -placement
+repair_design
+detailed_placement
+estimate_parasitics -placement
 report_scene_slack cts "before repair, "
 report_clock_latency
 report_clock_skew -setup

@@ -58,9 +58,9 @@ puts "place: [dict size $capture] converter capture flops and [dict size $port_b
 # Place for timing
 global_placement -timing_driven -density $lane_place_density
 
-# Stitch one scan chain per clock domain by location
+# Stitch one scan chain per clock domain by location, for placement; the tree stage stitches them again by leaf
 source $flow_dir/common/scan_stitch.tcl
-stitch_scan_chains {{0 rx_clk} {1 core_clk}} {rx_rst_n core_rst_n} [get_ports scan_en] $build/scan_chains.txt
+stitch_scan_chains $lane_scan_chains $lane_scan_async_ports [get_ports scan_en] $build/scan_chains_place.txt
 
 # Buffer the scan inputs, which had no load when the ports were buffered
 source $flow_dir/common/pins.tcl

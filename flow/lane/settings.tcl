@@ -27,9 +27,16 @@ set grid_m5_offset 1.35
 set grid_m6_pitch 5.4
 set grid_m6_offset 1.35
 
+# Scan chains, each {index clock}, and the asynchronous inputs that stay off their ends
+set lane_scan_chains {{0 rx_clk} {1 core_clk}}
+set lane_scan_async_ports {rx_rst_n core_rst_n}
+
 # Clock trees, in ps
 set lane_clock_max_skew 20
 set lane_clock_wire_layer M5
+
+# Scan links between clock leaves whose fast-corner arrivals lie this close may launch from the earlier leaf, in ps
+set lane_scan_leaf_window 2.0
 
 # Timing repair at both corners, in ps
 set lane_timing_corners {slow SS fast FF}

@@ -213,6 +213,15 @@ detailed_placement
 set ::clock_tree_built 1
 read_top_mode_constraints $::env(TOP_SDC) $::env(TOP_SHIFT_SDC) $top_timing_corners
 estimate_parasitics -placement
+
+# Stitch the chains again leaf by leaf, latest leaf first, so that links between leaves need no hold buffers
+source $flow_dir/common/scan_stitch.tcl
+set reset_ports [lmap port [get_ports $top_scan_async_ports] { get_name $port }]
+stitch_scan_chains_by_leaf $top_scan_chains $reset_ports [get_ports scan_en] $build/scan_chains.txt $top_scan_leaf_window
+estimate_parasitics -placement
+repair_design
+detailed_placement
+estimate_parasitics -placement
 report_scene_slack cts "before repair, "
 report_clock_latency -include_internal_latency
 report_clock_skew -setup -include_internal_latency

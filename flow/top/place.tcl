@@ -20,10 +20,11 @@ buffer_ports
 global_placement -timing_driven -routability_driven -routability_target_rc_metric $top_routability_target \
     -density $top_place_density -random_seed $top_place_seed
 
-# Stitch the top's two chains by location, one for each of its clock domains
+# Stitch the top's two chains by location, one for each of its clock domains, for placement; the tree stage stitches
+# them again by leaf
 source $flow_dir/common/scan_stitch.tcl
-set reset_ports [lmap port [get_ports {core_rst_n hresetn rx*_rst_n}] { get_name $port }]
-stitch_scan_chains {{16 core_clk} {17 hclk}} $reset_ports [get_ports scan_en] $build/scan_chains.txt
+set reset_ports [lmap port [get_ports $top_scan_async_ports] { get_name $port }]
+stitch_scan_chains $top_scan_chains $reset_ports [get_ports scan_en] $build/scan_chains_place.txt
 
 # Buffer the top's scan inputs, which had no load when the ports were buffered
 source $flow_dir/common/pins.tcl

@@ -40,6 +40,10 @@ set top_place_density 0.60
 set top_routability_target 0.8
 set top_place_seed 2
 
+# Scan chains, each {index clock}, and the asynchronous inputs that stay off their ends
+set top_scan_chains {{16 core_clk} {17 hclk}}
+set top_scan_async_ports {core_rst_n hresetn rx*_rst_n}
+
 # Power grid
 set grid_m5_pitch 5.4
 set grid_m5_offset 1.35
@@ -59,6 +63,9 @@ set top_clock_delay_cell BUFx2_ASAP7_75t_L
 set top_clock_delay_step 20
 set top_sram_clock_buffer BUFx4_ASAP7_75t_L
 set top_sram_clock_buffer_offset 1.0 ;# um
+
+# Scan links between clock leaves whose fast-corner arrivals lie this close may launch from the earlier leaf, in ps
+set top_scan_leaf_window 2.0
 
 # Lead of the SRAMs' clock over the mean core register, in ps at SS. At FF an SRAM input needs its 50 ps hold time,
 # 8 ps of uncertainty, the 10 ps hold margin and about 10 ps of derate on unshared branches, against about 35 ps of

@@ -7,10 +7,10 @@ SCAN_SIMULATE = poppy sim -nospecify --threads $(CHECK_THREADS) -f %FILES% --top
 FOURSTATE_SIMULATE = poppy sim --threads $(CHECK_THREADS) -f %FILES% --top %TOP% --seed %SEED%
 FOURSTATE_SEED ?= 1
 
-# Stitched netlists and their chain lists, as the layout writes them
-SCAN_LANE_NETLIST ?= build/ulc_lane/place.v
+# Routed netlists and their chain lists, as the tree stage stitches them
+SCAN_LANE_NETLIST ?= build/ulc_lane/final.v
 SCAN_LANE_CHAINS ?= build/ulc_lane/scan_chains.txt
-SCAN_TOP_NETLIST ?= build/ulc_top/place.v
+SCAN_TOP_NETLIST ?= build/ulc_top/final.v
 SCAN_TOP_CHAINS ?= build/ulc_top/scan_chains.txt
 SCAN_WORK ?= build/checks/scan
 FOURSTATE_WORK ?= build/checks/fourstate

@@ -33,7 +33,8 @@ export LANE_SHIFT_SDC := constraints/ulc_lane_shift.sdc
 	synth-lane synth-top lane-floorplan lane-place lane-cts lane-global-route lane-route lane-final \
 	lane-gds lane-handoff signoff-lane lane-reports lane-reports-fault lane-final-picture lane-picture lane-abstract \
 	early early-lane early-top \
-	check-floorplan check-floorplan-top check-floorplan-fault eq-lane taps clean-lane
+	check-floorplan check-floorplan-top check-floorplan-fault eq-lane eq-final eq-lane-final eq-top-final \
+	eq-final-fault taps clean-lane
 
 # Continuous integration: lane through placement, its equivalence, early sign-off of both levels, floorplan check, side
 # by side. The top's early run waits for the lane's routed views, so the lane is routed beside the other steps.
@@ -270,7 +271,7 @@ eq-lane: $(LANE)/eq/pass
 $(LANE)/eq/in:
 	mkdir -p $@
 $(LANE)/eq/job.yaml: tools/tools.mk | $(LANE)/eq/in
-	$(file > $@,$(call equivalence_job,$(LANE)/eq,ulc_lane,core_clk$(comma) rx_clk))
+	$(file > $@,$(call equivalence_job,$(LANE)/eq,ulc_lane,core_clk rx_clk))
 $(LANE)/eq/pass: $(LANE)/place.odb $(LANE)/eq/job.yaml
 	@echo "equivalence: placed ulc_lane against its RTL"
 	rm -rf $(LANE)/eq/in/* $@
@@ -281,6 +282,65 @@ $(LANE)/eq/pass: $(LANE)/place.odb $(LANE)/eq/job.yaml
 	$(call equivalence,$(LANE)/eq)
 	@tail -3 $(LANE)/eq/equivalence.log
 	@touch $@
+
+# Copy a routed netlist without its scan_out port, which the chains drive and the reference lacks
+drop_scan_out = sed -E -e '/^    scan_out,$$/d' -e 's/^ output (\[[0-9]+:0\] )scan_out;$$/ wire \1scan_out;/' $(1) > $(2) \
+	&& ! grep -qE "^ output .*scan_out;" $(2)
+
+$(LANE)/eq_final/in $(TOP)/eq_final/in $(LANE)/eq_fault/in $(TOP)/eq_fault/in:
+	mkdir -p $@
+
+# Prove both routed netlists equal to the RTL, scan_en held low
+eq-final: eq-lane-final eq-top-final
+
+# Prove the routed lane, with its clock trees and hold buffers
+eq-lane-final: $(LANE)/eq_final/pass
+$(LANE)/eq_final/job.yaml: tools/tools.mk | $(LANE)/eq_final/in
+	$(file > $@,$(call equivalence_job,$(LANE)/eq_final,ulc_lane,core_clk rx_clk))
+$(LANE)/eq_final/pass: $(LANE)/final.v $(RTL) $(LANE)/eq_final/job.yaml
+	@echo "equivalence: routed ulc_lane against its RTL, start $$(date -u +%T)"
+	rm -rf $(LANE)/eq_final/in/* $@
+	$(call equivalence_reference,$(LANE)/eq_final/in,ulc_lane)
+	cp -r $(LANE)/synth/stages $(LANE)/eq_final/in/
+	$(call drop_scan_out,$(LANE)/final.v,$(LANE)/eq_final/in/netlist.v)
+	$(call equivalence,$(LANE)/eq_final)
+	@tail -1 $(LANE)/eq_final/equivalence.log
+	@echo "equivalence: routed ulc_lane passed, end $$(date -u +%T)"
+	@touch $@
+
+# Prove the routed top, with the eight lanes and the 11 SRAMs compared at their pins as boxes, read from their timing
+# views; the lane is proved on its own. Every clock port is listed, since the converter clocks pass through the top's
+# port buffers to the lanes. The top's reference holds x where the RTL reads past the end of an array, and the netlist
+# gives a value there, so such an x may take any value; a proof that holds it to every value ends with no answer.
+TOP_EQ_CLOCKS := core_clk hclk $(foreach lane,0 1 2 3 4 5 6 7,rx$(lane)_clk)
+eq-top-final: $(TOP)/eq_final/pass
+$(TOP)/eq_final/job.yaml: tools/tools.mk $(LANE_LIB) | $(TOP)/eq_final/in
+	$(file > $@,$(call equivalence_job,$(TOP)/eq_final,ulc_top,$(TOP_EQ_CLOCKS),$(EQ_SRAM_LIBS) $(realpath $(LANE_LIB)),$(EQ_X_ANY)))
+$(TOP)/eq_final/pass: $(TOP)/final.v $(LANE_LIB) $(RTL) $(TOP)/eq_final/job.yaml
+	@echo "equivalence: routed ulc_top against its RTL, start $$(date -u +%T)"
+	rm -rf $(TOP)/eq_final/in/* $@
+	$(call equivalence_reference,$(TOP)/eq_final/in,ulc_top,$(EQ_SRAM_LIBS) $(LANE_LIB))
+	cp -r $(TOP)/synth/stages $(TOP)/eq_final/in/
+	$(call drop_scan_out,$(TOP)/final.v,$(TOP)/eq_final/in/netlist.v)
+	$(call equivalence,$(TOP)/eq_final)
+	@tail -1 $(TOP)/eq_final/equivalence.log
+	@echo "equivalence: routed ulc_top passed, end $$(date -u +%T)"
+	@touch $@
+
+# Show both proofs failing on their own inputs with one buffer made an inverter: the lane's sub_valid output, and the
+# top's blk_start pin of lane 0
+eq-final-fault: $(LANE)/eq_final/pass $(TOP)/eq_final/pass | $(LANE)/eq_fault/in $(TOP)/eq_fault/in
+	rm -rf $(LANE)/eq_fault/in/* $(TOP)/eq_fault/in/*
+	cp $(LANE)/eq_final/job.yaml $(LANE)/eq_fault/
+	cp -r $(LANE)/eq_final/in/ref.v $(LANE)/eq_final/in/ref.v.boxes $(LANE)/eq_final/in/stages $(LANE)/eq_fault/in/
+	python3 scripts/netlist_fault.py --port sub_valid $(LANE)/eq_final/in/netlist.v $(LANE)/eq_fault/in/netlist.v
+	$(call equivalence_fault,$(LANE)/eq_fault)
+	@echo "eq-final-fault: the lane's copy failed as it must, $$(date -u +%T)"
+	cp $(TOP)/eq_final/job.yaml $(TOP)/eq_fault/
+	cp -r $(TOP)/eq_final/in/ref.v $(TOP)/eq_final/in/ref.v.boxes $(TOP)/eq_final/in/stages $(TOP)/eq_fault/in/
+	python3 scripts/netlist_fault.py --pin u_lane0/blk_start $(TOP)/eq_final/in/netlist.v $(TOP)/eq_fault/in/netlist.v
+	$(call equivalence_fault,$(TOP)/eq_fault)
+	@echo "eq-final-fault: the top's copy failed as it must, $$(date -u +%T)"
 
 # Count cells at each accepted TAPS: both levels synthesized, and the lane placed
 taps: $(foreach taps,$(TAPS_RANGE),build/taps/$(taps)/counts.txt)

@@ -219,6 +219,23 @@ lane-reports-fault: $(LANE)/final.def $(LANE_SPEF)
 	sed -E '/^COMPONENTS/,/^END COMPONENTS/s/_ASAP7_75t_L /_ASAP7_75t_SL /' $(LANE)/final.def > $(LANE)/reports/fault_layout.def
 	$(call expect_failure,$(call lane_layout_report,$(LANE)/reports/fault_layout.def),layout,FAIL SLVT share)
 
+# Count the hold buffers of a routed level by class, from each buffer's worst hold path in both modes at SS and FF
+HOLD_CLASSES_LANE := $(LANE)/reports/hold_classes.txt
+HOLD_CLASSES_TOP := $(TOP)/reports/hold_classes.txt
+.PHONY: hold-classes-lane hold-classes-top
+hold-classes-lane: $(LANE)/final.def $(LANE_SPEF) $(LANE_CONSTRAINTS) scripts/hold_classes.tcl
+	@mkdir -p $(dir $(HOLD_CLASSES_LANE))
+	HOLD_LEVEL=lane HOLD_DEF=$(LANE)/final.def HOLD_SPEF_SS=$(LANE)/final_SS.spef HOLD_SPEF_FF=$(LANE)/final_FF.spef \
+		HOLD_SDC=$(LANE_SDC) HOLD_SHIFT_SDC=$(LANE_SHIFT_SDC) HOLD_OUT=$(HOLD_CLASSES_LANE:.txt=.tsv) \
+		$(call layout,scripts/hold_classes.tcl,$(HOLD_CLASSES_LANE).log)
+	@grep "^hold_classes" $(HOLD_CLASSES_LANE).log | tee $(HOLD_CLASSES_LANE)
+hold-classes-top: $(TOP)/final.def $(foreach corner,SS FF,$(TOP)/final_$(corner).spef) $(TOP_CONSTRAINTS) scripts/hold_classes.tcl
+	@mkdir -p $(dir $(HOLD_CLASSES_TOP))
+	HOLD_LEVEL=top LANE_LEF=$(TOP_LANE_LEF) HOLD_DEF=$(TOP)/final.def HOLD_SPEF_SS=$(TOP)/final_SS.spef \
+		HOLD_SPEF_FF=$(TOP)/final_FF.spef HOLD_SDC=constraints/ulc_top_func.sdc HOLD_SHIFT_SDC=constraints/ulc_top_shift.sdc \
+		HOLD_OUT=$(HOLD_CLASSES_TOP:.txt=.tsv) $(call layout,scripts/hold_classes.tcl,$(HOLD_CLASSES_TOP).log)
+	@grep "^hold_classes" $(HOLD_CLASSES_TOP).log | tee $(HOLD_CLASSES_TOP)
+
 # Draw the routed lane, in few colours so that the picture stays small
 lane-final-picture: $(LANE)/final.png
 $(LANE)/final.png: $(LANE)/final.def flow/common/picture.tcl

@@ -161,7 +161,7 @@ signoff-lane: $(LANE)/final.gds $(LANE)/synth/synth.v
 # Rebuild both levels to GDS, sign each off whole, and run the project's own checks on the routed netlists and
 # layouts beside them. The top's run waits for the lane's, whose whole run it reads. Every step runs even when an
 # earlier one fails, and the target fails at the end if any did.
-OWN_STEPS := lane-reports top-reports check-floorplan check-floorplan-top check-fourstate \
+OWN_STEPS := lane-reports top-reports check-floorplan check-floorplan-top check-fourstate check-shift-enable \
 	"check-scan-lane SCAN_LANE_NETLIST=$(LANE)/final.v" \
 	"check-scan-top SCAN_TOP_NETLIST=$(TOP)/final.v SCAN_LANE_NETLIST=$(LANE)/final.v"
 .PHONY: signoff signoff-levels signoff-own
@@ -218,6 +218,23 @@ lane-reports-fault: $(LANE)/final.def $(LANE_SPEF)
 	$(call expect_failure,$(call lane_timing_report,core_clock,SS,$(LANE)/reports/fault_core_clock.spef),core_clock,FAIL core_clk skew)
 	sed -E '/^COMPONENTS/,/^END COMPONENTS/s/_ASAP7_75t_L /_ASAP7_75t_SL /' $(LANE)/final.def > $(LANE)/reports/fault_layout.def
 	$(call expect_failure,$(call lane_layout_report,$(LANE)/reports/fault_layout.def),layout,FAIL SLVT share)
+
+# Check that scan_en reaches SE at every scan flop of the routed lane in shift, where the shift constraints leave D
+# pins out of the hold checks, and show the check failing on a flop whose SE is taken off its net
+SHIFT_ENABLE := $(LANE)/reports/shift_enable
+shift_enable_check = CHECK_DEF=$(1) CHECK_SDC=$(LANE_SHIFT_SDC) openroad -no_splash -exit scripts/shift_enable.tcl > $(2) 2>&1
+.PHONY: check-shift-enable check-shift-enable-fault
+check-shift-enable: $(LANE)/final.def $(LANE_SHIFT_SDC) scripts/shift_enable.tcl
+	@mkdir -p $(SHIFT_ENABLE)
+	@$(call shift_enable_check,$(LANE)/final.def,$(SHIFT_ENABLE)/check.log); status=$$?; \
+		grep "^shift_enable" $(SHIFT_ENABLE)/check.log; test $$status -eq 0 && grep -qx "shift_enable: PASS" $(SHIFT_ENABLE)/check.log
+check-shift-enable-fault: $(LANE)/final.def $(LANE_SHIFT_SDC) scripts/shift_enable.tcl
+	@mkdir -p $(SHIFT_ENABLE)
+	sed -E '0,/^ *- .* SE \)/s/\( ([^ ]+) SE \)//' $(LANE)/final.def > $(SHIFT_ENABLE)/fault.def
+	@$(call shift_enable_check,$(SHIFT_ENABLE)/fault.def,$(SHIFT_ENABLE)/fault.log); status=$$?; \
+		grep "^shift_enable" $(SHIFT_ENABLE)/fault.log; \
+		test $$status -ne 0 && grep -q "without SE at 1" $(SHIFT_ENABLE)/fault.log \
+		&& echo "check-shift-enable-fault: the check failed on the loose SE pin, as it must"
 
 # Count the hold buffers of a routed level by class, from each buffer's worst hold path in both modes at SS and FF
 HOLD_CLASSES_LANE := $(LANE)/reports/hold_classes.txt

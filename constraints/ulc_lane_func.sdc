@@ -27,7 +27,13 @@ set core_inputs [get_ports -filter "direction == input" {blk_* err_* upd_* tap_*
 set core_outputs [get_ports -filter "direction == output" {blk_* sub_* hist_* tap_* sts_* scan_out*}]
 set core_outside [at_mean_arrival core_clk]
 set_input_delay {*}$core_outside -max 471 $core_inputs
-set_input_delay {*}$core_outside -min 0 $core_inputs
+set_input_delay {*}$core_outside -min 0 [get_ports -filter "direction == input" {blk_* upd_* tap_* scan_in*}]
+
+# The error bus and the step size come from top registers that every lane shares. At FF they reach the lane's pins at
+# least 26 ps after the lane's mean clock arrival (flat timing of release 1.0, all eight lanes), so take 15 ps of it
+# here and keep the rest as margin. A minimum of 0 cost each lane copy about a hundred hold buffers on these inputs.
+set shared_inputs [get_ports -filter "direction == input" {err_* cfg_*}]
+set_input_delay {*}$core_outside -min 15 $shared_inputs
 set_output_delay {*}$core_outside -max 471 $core_outputs
 set_output_delay {*}$core_outside -min 0 $core_outputs
 

@@ -23,6 +23,13 @@ input_ns = [0.330, 0.68725]
 both_edges = true
 against = "pin"
 
+# The error bus and the step size, which the top's shared registers drive at least 26 ps after the lane's mean clock
+# arrival at FF, keep 15 ps of that as their least input delay
+[[timing.port]]
+name = ["err_*", "cfg_*"]
+modes = ["func"]
+input_ns = [0.015, 0.471]
+
 # Lane interfaces on core_clk: straight from and into flops, half the period each side of the boundary
 [[timing.port]]
 name = ["*"]

@@ -161,7 +161,7 @@ signoff-lane: $(LANE)/final.gds $(LANE)/synth/synth.v
 # Rebuild both levels to GDS, sign each off whole, and run the project's own checks on the routed netlists and
 # layouts beside them. The top's run waits for the lane's, whose whole run it reads. Every step runs even when an
 # earlier one fails, and the target fails at the end if any did.
-OWN_STEPS := lane-reports top-reports check-floorplan check-floorplan-top check-fourstate check-shift-enable \
+OWN_STEPS := lane-reports top-reports check-floorplan check-floorplan-top check-fourstate check-shift-enable check-shift-enable-top \
 	"check-scan-lane SCAN_LANE_NETLIST=$(LANE)/final.v" \
 	"check-scan-top SCAN_TOP_NETLIST=$(TOP)/final.v SCAN_LANE_NETLIST=$(LANE)/final.v"
 .PHONY: signoff signoff-levels signoff-own
@@ -235,6 +235,17 @@ check-shift-enable-fault: $(LANE)/final.def $(LANE_SHIFT_SDC) scripts/shift_enab
 		grep "^shift_enable" $(SHIFT_ENABLE)/fault.log; \
 		test $$status -ne 0 && grep -q "without SE at 1" $(SHIFT_ENABLE)/fault.log \
 		&& echo "check-shift-enable-fault: the check failed on the loose SE pin, as it must"
+
+# The same on the routed top, with the SRAMs' and the lane's views
+SRAM_NAMES := fakeram7_2048x39 fakeram_256x128 fakeram7_128x64
+.PHONY: check-shift-enable-top
+check-shift-enable-top: $(TOP)/final.def constraints/ulc_top_shift.sdc scripts/shift_enable.tcl
+	@mkdir -p $(TOP)/reports
+	@CHECK_LEFS="$(foreach sram,$(SRAM_NAMES),$(PLATFORM_DIR)/lef/$(sram).lef) $(TOP_LANE_LEF)" \
+		CHECK_LIBS="$(foreach sram,$(SRAM_NAMES),$(PLATFORM_DIR)/lib/NLDM/$(sram).lib) $(TOP_LANE_ABSTRACT)/ulc_lane_FF.lib" \
+		CHECK_DEF=$(TOP)/final.def CHECK_SDC=constraints/ulc_top_shift.sdc openroad -no_splash -exit scripts/shift_enable.tcl \
+		> $(TOP)/reports/shift_enable.log 2>&1; status=$$?; \
+		grep "^shift_enable" $(TOP)/reports/shift_enable.log; test $$status -eq 0 && grep -qx "shift_enable: PASS" $(TOP)/reports/shift_enable.log
 
 # Count the hold buffers of a routed level by class, from each buffer's worst hold path in both modes at SS and FF
 HOLD_CLASSES_LANE := $(LANE)/reports/hold_classes.txt

@@ -1,4 +1,4 @@
-# Scan enable of the lane in shift
+# Scan enable of a level in shift
 
 set report_name shift_enable
 
@@ -29,6 +29,17 @@ foreach vt {LVT SLVT} {
     read_liberty $platform/lib/NLDM/asap7sc7p5t_INVBUF_${vt}_FF_nldm_220122.lib.gz
     foreach group {AO OA SIMPLE} {
         read_liberty $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_FF_nldm_211120.lib.gz
+    }
+}
+
+# Read the macros' views, which a level's DEF may name, as lists of files
+foreach {name command} {CHECK_LEFS read_lef CHECK_LIBS read_liberty} {
+    if {![info exists ::env($name)]} continue
+    foreach file $::env($name) {
+        if {![file readable $file]} {
+            report_fail "missing input: $name file $file can't be read"
+        }
+        $command $file
     }
 }
 

@@ -67,6 +67,13 @@ $(TOP_REPORTS)/layout.txt: $(TOP)/$(TOP_STAGE).def $(TOP)/floorplan.def $(LANE)/
 	$(TOP_REPORT_LANE_LEF) scripts/top_layout.tcl
 	$(call keep_top_report,$(call top_layout_report,$(TOP)/$(TOP_STAGE).def,$@.log))
 
+# Earliest arrival at the lanes' core_clk inputs against each lane's mean clock arrival, by port group, which the
+# lane's least input delays must stay under
+.PHONY: top-lane-inputs
+top-lane-inputs: $(foreach corner,SS FF,$(TOP_REPORTS)/lane_inputs_$(corner).txt)
+$(TOP_REPORTS)/lane_inputs_%.txt: $(call top_report_spef,%) $(LANE)/final_%.spef scripts/top_lane_inputs.tcl $(TOP_TIMING_INPUTS)
+	$(call keep_top_report,$(call top_timing_report,lane_inputs,$*,$(call top_report_spef,$*),$@.log))
+
 # Show each report failing on a missing input and on a bad one: a converter input of every lane, u_lane2's core_clk and
 # u_lane7's blk_start with far more capacitance on the top's wire, and every cell of the top made SLVT
 TOP_FAULTS := $(TOP_REPORTS)/faults

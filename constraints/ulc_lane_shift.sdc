@@ -30,12 +30,16 @@ set_output_delay {*}$tester_outside -min 0 $tester_outputs
 
 # Paths into the D pins of scan flops
 # In shift, scan_en holds SE at 1 on every scan flop, so a flop takes SI and its D pin is not selected. The paths below
-# reach the core_clk flops only at their D pins, so they carry nothing here, and the functional mode times them:
-# the elastic buffer's write side, the resets through the bypassed synchronizers, and the error bus and step size,
-# whose functional minimum of 15 ps the tester's 0 would otherwise undo. scripts/shift_enable.tcl checks SE on the
-# routed netlist.
+# reach flops only at their D pins, so they carry nothing here, and the functional mode times them.
+# scripts/shift_enable.tcl checks SE on the routed netlist.
 set flop_data_pins [get_pins -of_objects [all_registers -edge_triggered] -filter "name == D"]
+
+# The elastic buffer's entries, write pointer and overflow toggle reach core_clk flops only at their D pins
 set write_side [get_cells {u_ebuf.g_entry* u_ebuf.wr_gray* u_ebuf.overflow_toggle*}]
 set_false_path -hold -from $write_side -to $flop_data_pins
+
+# The resets reach the flops' D pins through the bypassed synchronizers
 set_false_path -hold -from [get_ports {core_rst_n rx_rst_n}] -to $flop_data_pins
+
+# The error bus and the step size keep their functional minimum of 15 ps, which the tester's 0 would undo here
 set_false_path -hold -from [get_ports -filter "direction == input" {err_* cfg_*}] -to $flop_data_pins

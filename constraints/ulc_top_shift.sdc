@@ -35,11 +35,16 @@ set_output_delay {*}$tester_outside -min 0 $tester_outputs
 
 # Paths into the D pins of scan flops
 # In shift, scan_en holds SE at 1 on every scan flop, so a flop takes SI and its D pin is not selected. The paths below
-# reach flops only at their D pins, so they carry nothing here, and the functional mode times them: the register
-# handshake into the other domain, the resets through the bypassed synchronizers, and the chain, error and AHB inputs.
+# reach flops only at their D pins, so they carry nothing here, and the functional mode times them.
 # scripts/shift_enable.tcl checks SE on the routed netlist.
 set flop_data_pins [get_pins -of_objects [all_registers -edge_triggered] -filter "name == D"]
+
+# The register handshake reaches the other domain's flops only at their D pins
 set handshake_sources [get_cells {u_ahb.req_* u_ahb.request* u_ahb.resp_rdata* u_ahb.acknowledge*}]
 set_false_path -hold -from $handshake_sources -to $flop_data_pins
+
+# The resets reach the flops' D pins through the bypassed synchronizers
 set_false_path -hold -from [get_ports {core_rst_n hresetn}] -to $flop_data_pins
+
+# The chain, error and AHB inputs reach flops only at their D pins
 set_false_path -hold -from [get_ports -filter "direction == input" {sum_in_* err_in_* ahb_*}] -to $flop_data_pins

@@ -162,7 +162,7 @@ signoff-lane: $(LANE)/final.gds $(LANE)/synth/synth.v
 # Rebuild both levels to GDS, sign each off whole, and run the project's own checks on the routed netlists and
 # layouts beside them. The top's run waits for the lane's, whose whole run it reads. Every step runs even when an
 # earlier one fails, and the target fails at the end if any did.
-OWN_STEPS := lane-reports top-reports check-floorplan check-floorplan-top check-fourstate \
+OWN_STEPS := lane-reports top-reports check-floorplan check-floorplan-top check-fourstate check-shift-enable check-shift-enable-top \
 	"check-scan-lane SCAN_LANE_NETLIST=$(LANE)/final.v" \
 	"check-scan-top SCAN_TOP_NETLIST=$(TOP)/final.v SCAN_LANE_NETLIST=$(LANE)/final.v"
 .PHONY: signoff signoff-levels signoff-own
@@ -236,6 +236,51 @@ scan-links-fault:
 	@mkdir -p build/checks
 	! $(call scan_links_report,$(LANE)/missing.def,) > build/checks/scan_links_fault.log 2>&1
 	grep -q "^scan_links: missing input" build/checks/scan_links_fault.log && echo "scan-links-fault: failed as it must"
+
+# Check that scan_en reaches SE at every scan flop of the routed lane in shift, where the shift constraints leave D
+# pins out of the hold checks, and show the check failing on a flop whose SE is taken off its net
+SHIFT_ENABLE := $(LANE)/reports/shift_enable
+shift_enable_check = CHECK_DEF=$(1) CHECK_SDC=$(LANE_SHIFT_SDC) openroad -no_splash -exit scripts/shift_enable.tcl > $(2) 2>&1
+.PHONY: check-shift-enable check-shift-enable-fault
+check-shift-enable: $(LANE)/final.def $(LANE_SHIFT_SDC) scripts/shift_enable.tcl
+	@mkdir -p $(SHIFT_ENABLE)
+	@$(call shift_enable_check,$(LANE)/final.def,$(SHIFT_ENABLE)/check.log); status=$$?; \
+		grep "^shift_enable" $(SHIFT_ENABLE)/check.log; test $$status -eq 0 && grep -qx "shift_enable: PASS" $(SHIFT_ENABLE)/check.log
+check-shift-enable-fault: $(LANE)/final.def $(LANE_SHIFT_SDC) scripts/shift_enable.tcl
+	@mkdir -p $(SHIFT_ENABLE)
+	sed -E '0,/^ *- .* SE \)/s/\( ([^ ]+) SE \)//' $(LANE)/final.def > $(SHIFT_ENABLE)/fault.def
+	@$(call shift_enable_check,$(SHIFT_ENABLE)/fault.def,$(SHIFT_ENABLE)/fault.log); status=$$?; \
+		grep "^shift_enable" $(SHIFT_ENABLE)/fault.log; \
+		test $$status -ne 0 && grep -q "without SE at 1" $(SHIFT_ENABLE)/fault.log \
+		&& echo "check-shift-enable-fault: the check failed on the loose SE pin, as it must"
+
+# The same on the routed top, with the SRAMs' and the lane's views
+SRAM_NAMES := fakeram7_2048x39 fakeram_256x128 fakeram7_128x64
+.PHONY: check-shift-enable-top
+check-shift-enable-top: $(TOP)/final.def constraints/ulc_top_shift.sdc scripts/shift_enable.tcl
+	@mkdir -p $(TOP)/reports
+	@CHECK_LEFS="$(foreach sram,$(SRAM_NAMES),$(PLATFORM_DIR)/lef/$(sram).lef) $(TOP_LANE_LEF)" \
+		CHECK_LIBS="$(foreach sram,$(SRAM_NAMES),$(PLATFORM_DIR)/lib/NLDM/$(sram).lib) $(TOP_LANE_ABSTRACT)/ulc_lane_FF.lib" \
+		CHECK_DEF=$(TOP)/final.def CHECK_SDC=constraints/ulc_top_shift.sdc openroad -no_splash -exit scripts/shift_enable.tcl \
+		> $(TOP)/reports/shift_enable.log 2>&1; status=$$?; \
+		grep "^shift_enable" $(TOP)/reports/shift_enable.log; test $$status -eq 0 && grep -qx "shift_enable: PASS" $(TOP)/reports/shift_enable.log
+
+# Count the hold buffers of a routed level by class, from each buffer's worst hold path in both modes at SS and FF
+HOLD_CLASSES_LANE := $(LANE)/reports/hold_classes.txt
+HOLD_CLASSES_TOP := $(TOP)/reports/hold_classes.txt
+.PHONY: hold-classes-lane hold-classes-top
+hold-classes-lane: $(LANE)/final.def $(LANE_SPEF) $(LANE_CONSTRAINTS) scripts/hold_classes.tcl
+	@mkdir -p $(dir $(HOLD_CLASSES_LANE))
+	HOLD_LEVEL=lane HOLD_DEF=$(LANE)/final.def HOLD_SPEF_SS=$(LANE)/final_SS.spef HOLD_SPEF_FF=$(LANE)/final_FF.spef \
+		HOLD_SDC=$(LANE_SDC) HOLD_SHIFT_SDC=$(LANE_SHIFT_SDC) HOLD_OUT=$(HOLD_CLASSES_LANE:.txt=.tsv) \
+		$(call layout,scripts/hold_classes.tcl,$(HOLD_CLASSES_LANE).log)
+	@grep "^hold_classes" $(HOLD_CLASSES_LANE).log | tee $(HOLD_CLASSES_LANE)
+hold-classes-top: $(TOP)/final.def $(foreach corner,SS FF,$(TOP)/final_$(corner).spef) $(TOP_CONSTRAINTS) scripts/hold_classes.tcl
+	@mkdir -p $(dir $(HOLD_CLASSES_TOP))
+	HOLD_LEVEL=top LANE_LEF=$(TOP_LANE_LEF) HOLD_DEF=$(TOP)/final.def HOLD_SPEF_SS=$(TOP)/final_SS.spef \
+		HOLD_SPEF_FF=$(TOP)/final_FF.spef HOLD_SDC=constraints/ulc_top_func.sdc HOLD_SHIFT_SDC=constraints/ulc_top_shift.sdc \
+		HOLD_OUT=$(HOLD_CLASSES_TOP:.txt=.tsv) $(call layout,scripts/hold_classes.tcl,$(HOLD_CLASSES_TOP).log)
+	@grep "^hold_classes" $(HOLD_CLASSES_TOP).log | tee $(HOLD_CLASSES_TOP)
 
 # Draw the routed lane, in few colours so that the picture stays small
 lane-final-picture: $(LANE)/final.png

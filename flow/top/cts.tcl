@@ -134,8 +134,8 @@ proc mean_flop_latency {clock} {
     return [expr {$total / $count}]
 }
 
-# Move each SRAM's clock buffer up the register tree, from its leaf towards the root, to the first level whose arrival
-# gives at least the planned lead over the core registers. Clocked with the registers, every SRAM input needed about 50 ps
+# Move each SRAM's clock buffer up the register tree, from its leaf towards the root, to the level whose arrival comes
+# closest to the planned lead over the core registers. Clocked with the registers, every SRAM input needed about 50 ps
 # of hold buffers. The input paths give up the lead in setup, and the buffers taken off them give most of it back.
 estimate_parasitics -placement
 set sram_target [expr {[mean_flop_latency core_clk] - $top_sram_clock_lead}]
@@ -146,19 +146,23 @@ foreach name [dict keys $sram_clocks] {
     set buffer_delay [expr {[get_property [get_pins $name/clk] arrival_max_rise] - \
         [get_property [get_pins [[$leaf_driver getInst] getName]/Y] arrival_max_rise]}]
 
-    # Walk up the tree's buffers to the first net whose arrival, plus this buffer, lands at or before the target, or
-    # to the highest buffer
+    # Walk up the tree's buffers to the net whose arrival, plus this buffer, lands nearest the target
     set net [$input getNet]
     set best $net
+    set best_error inf
     set level 0
     set best_level 0
     while {1} {
         set driver [net_driver $net]
         if {$driver eq "NULL" || ![regexp {^BUF} [[[$driver getInst] getMaster] getName]]} break
         set arrival [expr {[get_property [get_pins [[$driver getInst] getName]/Y] arrival_max_rise] + $buffer_delay}]
-        set best $net
-        set best_level $level
-        if {$arrival <= $sram_target} break
+        set error [expr {abs($arrival - $sram_target)}]
+        if {$error < $best_error} {
+            set best $net
+            set best_error $error
+            set best_level $level
+        }
+        if {$arrival < $sram_target} break
         set net [[[$driver getInst] findITerm A] getNet]
         incr level
     }

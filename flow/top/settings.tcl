@@ -72,9 +72,8 @@ set top_scan_leaf_window 2.0
 # clock to output in the launching flop, so a lead of about 43 ps over that flop. The history SRAMs' write-data flops
 # sit beside them on early leaves, within 20 ps of the SRAM's clock at FF when the lead is 44 to 71 ps at SS, and their
 # write data then needs hold buffers. A lead of about 88 ps at SS or more needs none. The tree's levels are about 30 ps
-# apart at SS, and the tree stage takes the first level that gives at least this lead, so the leads come out between
-# it and about 30 ps more.
-set top_sram_clock_lead 95
+# apart at SS, so the target lies above that; the SRAMs' inputs kept at least 137 ps of setup at SS with it.
+set top_sram_clock_lead 120
 
 # Timing repair at both corners, in ps
 set top_timing_corners {slow SS fast FF}

@@ -30,7 +30,7 @@ export LANE_SDC
 export LANE_SHIFT_SDC := constraints/ulc_lane_shift.sdc
 
 .PHONY: FORCE ci ci-steps test check-function check-function-top check-function-lane \
-	synth-lane synth-top lane-floorplan lane-place lane-cts lane-global-route lane-route lane-final \
+	synth-lane synth-top lane-floorplan lane-place lane-cts lane-global-route lane-route lane-recover lane-final \
 	lane-gds lane-handoff signoff-lane lane-reports lane-reports-fault lane-final-picture lane-picture lane-abstract \
 	early early-lane early-top \
 	check-floorplan check-floorplan-top check-floorplan-fault eq-lane taps clean-lane
@@ -125,10 +125,18 @@ $(LANE)/route.odb: $(LANE)/stamps/route
 	$(call layout,flow/lane/route.tcl,$(LANE)/route.log)
 	@grep -E "^(route|check):" $(LANE)/route.log
 
+# Recover power on the routed lane: cells with spare setup slack go from SLVT to LVT, judged on the extracted wires
+lane-recover: $(LANE)/recover.odb
+$(LANE)/stamps/recover: $(LANE)/route.odb flow/lane/recover.tcl flow/recover.tcl $(LANE_FLOW) $(LANE_CONSTRAINTS) FORCE ; $(stamp)
+$(LANE)/recover.odb: $(LANE)/stamps/recover
+	@echo "layout: lane power and area recovery"
+	$(call layout,flow/lane/recover.tcl,$(LANE)/recover.log)
+	@grep -E "^recover:" $(LANE)/recover.log
+
 # Write the lane's netlist, DEF and parasitics, and report its timing at both corners
 LANE_SPEF := $(foreach corner,SS TT FF,$(LANE)/final_$(corner).spef)
 lane-final: $(LANE)/final.def
-$(LANE)/stamps/final: $(LANE)/route.odb flow/lane/final.tcl $(LANE_FLOW) $(LANE_CONSTRAINTS) FORCE ; $(stamp)
+$(LANE)/stamps/final: $(LANE)/recover.odb flow/lane/final.tcl $(LANE_FLOW) $(LANE_CONSTRAINTS) FORCE ; $(stamp)
 $(LANE)/final.def $(LANE)/final.v $(LANE_SPEF) &: $(LANE)/stamps/final
 	@echo "layout: lane hand-off netlist, DEF and parasitics"
 	$(call layout,flow/lane/final.tcl,$(LANE)/final.log)
@@ -231,9 +239,9 @@ lane-picture: $(LANE)/place.png
 $(LANE)/place.png: $(LANE)/place.odb flow/common/picture.tcl
 	PICTURE_DEF=$(LANE)/place.def PICTURE=$@ QT_QPA_PLATFORM=offscreen openroad -exit flow/common/picture.tcl > $(LANE)/picture.log 2>&1
 
-# Write the routed lane's LEF and one Liberty view per corner, each corner in a session of its own
+# Write the recovered lane's LEF and one Liberty view per corner, each corner in a session of its own
 lane-abstract: $(LANE)/abstract/ulc_lane.lef $(foreach corner,SS TT FF,$(LANE)/abstract/ulc_lane_$(corner).lib)
-$(LANE)/stamps/abstract: $(LANE)/route.odb $(LANE_SPEF) flow/lane/abstract.tcl $(LANE_FLOW) $(LANE_CONSTRAINTS) FORCE ; $(stamp)
+$(LANE)/stamps/abstract: $(LANE)/recover.odb $(LANE_SPEF) flow/lane/abstract.tcl $(LANE_FLOW) $(LANE_CONSTRAINTS) FORCE ; $(stamp)
 $(LANE)/abstract/ulc_lane.lef: $(LANE)/stamps/abstract
 	@mkdir -p $(@D)
 	ABSTRACT_VIEW=lef $(call layout,flow/lane/abstract.tcl,$(LANE)/abstract/lef.log)

@@ -11,7 +11,7 @@ HANDOFF_SESSION_THREADS ?= 1
 # Write the routed top's LEF and one Liberty view per corner, each corner in a session of its own, with the lane's
 # view of the same corner
 top-abstract: $(TOP)/abstract/ulc_top.lef $(foreach corner,$(HANDOFF_CORNERS),$(TOP)/abstract/ulc_top_$(corner).lib)
-$(TOP)/stamps/abstract: $(TOP)/route.odb $(TOP_SPEF) flow/top/abstract.tcl $(TOP_FLOW) $(TOP_CONSTRAINTS) $(TOP_LANE_LEF) \
+$(TOP)/stamps/abstract: $(TOP)/recover.odb $(TOP_SPEF) flow/top/abstract.tcl $(TOP_FLOW) $(TOP_CONSTRAINTS) $(TOP_LANE_LEF) \
 	$(foreach corner,$(HANDOFF_CORNERS),$(TOP_LANE_ABSTRACT)/ulc_lane_$(corner).lib) FORCE ; $(stamp)
 $(TOP)/abstract/ulc_top.lef: $(TOP)/stamps/abstract
 	@mkdir -p $(@D)
@@ -86,7 +86,7 @@ $(HANDOFF)/$(1): $(2)
 HANDOFF_COPIES += $(HANDOFF)/$(1)
 endef
 HANDOFF_COPIES :=
-$(foreach level,lane top,$(eval $(call handoff_copy,ulc_$(level)/ulc_$(level).odb,build/ulc_$(level)/route.odb)))
+$(foreach level,lane top,$(eval $(call handoff_copy,ulc_$(level)/ulc_$(level).odb,build/ulc_$(level)/recover.odb)))
 $(foreach level,lane top,$(eval $(call handoff_copy,ulc_$(level)/ulc_$(level).def,build/ulc_$(level)/final.def)))
 $(foreach level,lane top,$(eval $(call handoff_copy,ulc_$(level)/ulc_$(level).gds,build/ulc_$(level)/final.gds)))
 $(foreach level,lane top,$(eval $(call handoff_copy,ulc_$(level)/ulc_$(level).v,build/ulc_$(level)/final.v)))

@@ -7,7 +7,7 @@ set corner [expr {$view eq "lef" ? "SS" : $view}]
 source $flow_dir/common/platform.tcl
 source $flow_dir/common/constraints.tcl
 
-read_db $build/route.odb
+read_db $build/recover.odb
 file mkdir $build/abstract
 # Block every layer that the lane routes on over its whole outline, since the top must route no wire through it
 if {$view eq "lef"} {

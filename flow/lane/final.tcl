@@ -8,7 +8,7 @@ source $flow_dir/common/platform.tcl
 source $flow_dir/common/constraints.tcl
 source $flow_dir/common/checks.tcl
 
-read_db $build/route.odb
+read_db $build/recover.odb
 set ::clock_tree_built 1
 read_mode_constraints $::env(LANE_SDC) $::env(LANE_SHIFT_SDC) $lane_timing_corners
 source $platform/setRC.tcl

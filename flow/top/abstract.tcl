@@ -9,7 +9,7 @@ source $flow_dir/common/platform.tcl
 source $flow_dir/top/views.tcl
 source $flow_dir/common/constraints.tcl
 
-read_db $build/route.odb
+read_db $build/recover.odb
 file mkdir $build/abstract
 # Block every layer that the top routes on over its whole outline, since the chip must route no wire through it
 if {$view eq "lef"} {

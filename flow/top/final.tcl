@@ -9,7 +9,7 @@ source $flow_dir/top/views.tcl
 source $flow_dir/common/constraints.tcl
 source $flow_dir/common/checks.tcl
 
-read_db $build/route.odb
+read_db $build/recover.odb
 set ::clock_tree_built 1
 read_top_mode_constraints $::env(TOP_SDC) $::env(TOP_SHIFT_SDC) $top_timing_corners
 source $platform/setRC.tcl

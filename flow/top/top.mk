@@ -15,7 +15,7 @@ export TOP_SDC := constraints/ulc_top_func.sdc
 export TOP_SHIFT_SDC := constraints/ulc_top_shift.sdc
 export LANE_LEF := $(TOP_LANE_LEF)
 
-.PHONY: top-floorplan top-grid top-place top-cts top-global-route top-route top-final top-gds top-handoff \
+.PHONY: top-floorplan top-grid top-place top-cts top-global-route top-route top-recover top-final top-gds top-handoff \
 	top-pictures top-final-picture top-floorplan-picture early-top-placed signoff-top
 
 # Floorplan the top: outline from the lane's abstract, lanes, SRAMs, keep-out, rows, taps and pins
@@ -75,10 +75,19 @@ $(TOP)/route.odb: $(TOP)/stamps/route
 	$(call layout,flow/top/route_hold.tcl,$(TOP)/route_hold.log)
 	@grep -E "^(route|check):" $(TOP)/route_hold.log
 
+# Recover power on the routed top as on the lane, with the lane's views of SS, FF and TT, the corner of the power figures
+top-recover: $(TOP)/recover.odb
+$(TOP)/stamps/recover: $(TOP)/route.odb flow/top/recover.tcl flow/recover.tcl $(TOP_FLOW) $(TOP_CONSTRAINTS) $(TOP_LANE_VIEWS) \
+	$(TOP_LANE_ABSTRACT)/ulc_lane_TT.lib FORCE ; $(stamp)
+$(TOP)/recover.odb: $(TOP)/stamps/recover
+	@echo "layout: top power and area recovery"
+	$(call layout,flow/top/recover.tcl,$(TOP)/recover.log)
+	@grep -E "^recover:" $(TOP)/recover.log
+
 # Write the top's netlist, DEF and parasitics, and report its setup and hold at SS and FF
 TOP_SPEF := $(foreach corner,SS TT FF,$(TOP)/final_$(corner).spef)
 top-final: $(TOP)/final.def
-$(TOP)/stamps/final: $(TOP)/route.odb flow/top/final.tcl $(TOP_FLOW) $(TOP_CONSTRAINTS) FORCE ; $(stamp)
+$(TOP)/stamps/final: $(TOP)/recover.odb flow/top/final.tcl $(TOP_FLOW) $(TOP_CONSTRAINTS) FORCE ; $(stamp)
 $(TOP)/final.def $(TOP)/final.v $(TOP_SPEF) &: $(TOP)/stamps/final
 	@echo "layout: top hand-off netlist, DEF and parasitics"
 	$(call layout,flow/top/final.tcl,$(TOP)/final.log)

@@ -96,30 +96,40 @@ proc slack_floors {scenes kind margin} {
     return $floors
 }
 
-# List the SLVT cells that may take their LVT twin. Cells with a pin on a clock net, clock-tree cells and registers
-# alike, stay as they are: their twins load or drive the tree differently, which moves insertion, skew and the port
-# budgets that follow the mean clock arrival. Hold buffers and dont_touch cells stay too.
-proc swap_candidates {} {
+# Mark the cells that must stay as they are. The clocks reach the trees' buffers and gates and the registers, whose
+# twins and smaller sizes load or drive the trees differently, which moves insertion, skew and the port budgets that
+# follow the mean clock arrival. Hold buffers and dont_touch cells stay too.
+proc held_cells {} {
+    set sources {}
+    foreach clock [all_clocks] {
+        lappend sources {*}[get_property $clock sources]
+    }
+    set held {}
+    foreach cell [get_fanout -from $sources -only_cells -trace_arcs all] {
+        dict set held $cell 1
+    }
+    foreach cell [get_cells *] {
+        if {[regexp {^hold[0-9]+$} [get_full_name $cell]] || [[sta::sta_to_db_inst $cell] isDoNotTouch]} {
+            dict set held $cell 1
+        }
+    }
+    return $held
+}
+
+# List the SLVT cells that may take their LVT twin
+proc swap_candidates {held} {
     set candidates {}
-    set held 0
+    set kept 0
     foreach cell [get_cells *] {
         set master [get_property $cell ref_name]
         if {![string match *_ASAP7_75t_SL $master] || [regexp {^(FILLER|TAPCELL|DECAP)} $master]} continue
-        set clock 0
-        foreach pin [get_pins -of_objects $cell] {
-            if {[get_property $pin is_clock]} {
-                set clock 1
-            }
-        }
-        if {$clock || [regexp {^hold[0-9]+$} [get_full_name $cell]] || [[sta::sta_to_db_inst $cell] isDoNotTouch]} {
-            incr held
-            continue
-        }
-        if {[lvt_twin $master] ne ""} {
+        if {[dict exists $held $cell]} {
+            incr kept
+        } elseif {[lvt_twin $master] ne ""} {
             lappend candidates $cell
         }
     }
-    puts "recover: [llength $candidates] SLVT cells may change, $held are held"
+    puts "recover: [llength $candidates] SLVT cells may change, $kept are held"
     return $candidates
 }
 
@@ -159,20 +169,19 @@ proc swap_to_lvt {candidates least_slack setup_floor hold_floor} {
     return $swapped
 }
 
-# Find the swapped cells on a path, or failing that on the nets that the path passes through
+# Find the swapped cells on a path, or failing that in the fan-in of its endpoint or on the nets of that fan-in, whose
+# side inputs, slews and loads move the path's delays too
 proc path_swaps {end swapped} {
     set cells {}
-    set nets {}
     foreach point [get_property $end points] {
-        set pin [get_property $point pin]
-        set cell [get_cells -quiet -of_objects $pin]
+        set cell [get_cells -quiet -of_objects [get_property $point pin]]
         if {[llength $cell] && [dict exists $swapped $cell]} {
             dict set cells $cell 1
         }
-        lappend nets {*}[get_nets -quiet -of_objects $pin]
     }
     if {![dict size $cells]} {
-        foreach net $nets {
+        set fanin [get_fanin -to [get_property $end endpoint] -only_cells]
+        foreach net [get_nets -quiet -of_objects [get_pins -quiet -of_objects $fanin]] {
             foreach cell [get_cells -quiet -of_objects [get_pins -quiet -of_objects $net]] {
                 if {[dict exists $swapped $cell]} {
                     dict set cells $cell 1
@@ -194,8 +203,9 @@ proc back_out_swaps {swapped setup_floors hold_floors} {
                         -group_path_count 100000 -endpoint_path_count 1] {
                     set cells [path_swaps $end $swapped]
                     if {![llength $cells]} {
-                        error "recover: [get_full_name [get_property $end endpoint]] ends below its floor in $scene,\
-                            with no swapped cell on its path or beside it"
+                        error [format "recover: %s ends at %.3f ps in %s, below its floor of %.3f ps, with no swapped\
+                            cell in its fan-in or on its nets" [get_full_name [get_property $end endpoint]] [get_property $end slack] \
+                            $scene $floor]
                     }
                     foreach cell $cells {
                         dict set culprits $cell 1

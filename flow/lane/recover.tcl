@@ -31,7 +31,7 @@ puts "recover: floors: [join [lmap {scene floor} $setup_floors {format "%s setup
 puts "recover: floors: [join [lmap {scene floor} $hold_floors {format "%s hold %.1f ps" $scene $floor}] {, }]"
 set setup_floor [tcl::mathfunc::min {*}[dict values $setup_floors]]
 set hold_floor [tcl::mathfunc::min {*}[dict values $hold_floors]]
-set swapped [swap_to_lvt [swap_candidates] $lane_recover_least_slack $setup_floor $hold_floor]
+set swapped [swap_to_lvt [swap_candidates [held_cells]] $lane_recover_least_slack $setup_floor $hold_floor]
 set swapped [back_out_swaps $swapped $setup_floors $hold_floors]
 
 # Extract again and recheck

@@ -235,7 +235,8 @@ proc report_swaps {swapped} {
         [join [lmap {kind count} $kinds {string cat "$count $kind"}] {, }]"
 }
 
-# Print each scene's worst slacks, each clock's latency at the first scene, the SLVT share, cell area and power
+# Print each scene's worst slacks, each clock's latency at the first scene, the SLVT share, cell area and power. Cells
+# are counted as the layout reports count them, without fillers, taps and blocks.
 proc report_recovery {when scenes power_scene} {
     global timing_corners
     foreach scene $scenes {
@@ -256,7 +257,8 @@ proc report_recovery {when scenes power_scene} {
     set area 0.0
     foreach inst [[ord::get_db_block] getInsts] {
         set master [$inst getMaster]
-        if {[$master getType] ne "CORE" || [regexp {^(FILLER|TAPCELL|DECAP)} [$master getName]]} continue
+        if {[$master isBlock] || [$master getType] in {CORE_SPACER CORE_WELLTAP ENDCAP ENDCAP_PRE ENDCAP_POST}
+                || [regexp {^(FILLER|TAPCELL|DECAP)} [$master getName]]} continue
         incr logic
         if {[string match *_SL [$master getName]]} {
             incr slvt

@@ -48,8 +48,8 @@ set lane_fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_S
 
 # Power and area recovery, in ps: the setup slack that swaps must leave, the least slack of a cell that is tried, and
 # the corner of the power figures
-set lane_recover_setup_margin 5
-set lane_recover_least_slack 8
+set lane_recover_setup_margin 10
+set lane_recover_least_slack 13
 set lane_recover_power_corner TT
 
 # Hand-off views

@@ -85,8 +85,8 @@ set top_fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL
 
 # Power and area recovery, in ps: the setup slack that swaps must leave, the least slack of a cell that is tried, and
 # the corner of the power figures
-set top_recover_setup_margin 5
-set top_recover_least_slack 8
+set top_recover_setup_margin 10
+set top_recover_least_slack 13
 set top_recover_power_corner TT
 
 # Hand-off views

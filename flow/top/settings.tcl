@@ -69,11 +69,11 @@ set top_scan_leaf_window 2.0
 
 # Lead of the SRAMs' clock over the mean core register, in ps at SS. At FF an SRAM input needs its 50 ps hold time,
 # 8 ps of uncertainty, the 10 ps hold margin and about 10 ps of derate on unshared branches, against about 35 ps of
-# clock to output in the launching flop, so a lead of about 43 ps over that flop. The history SRAMs' write-data flops
-# sit beside them on early leaves, within 20 ps of the SRAM's clock at FF when the lead is 44 to 71 ps at SS, and their
-# write data then needs hold buffers. A lead of about 88 ps at SS or more needs none. The tree's levels are about 30 ps
-# apart at SS, so the target lies above that; the SRAMs' inputs kept at least 137 ps of setup at SS with it.
-set top_sram_clock_lead 120
+# clock to output in the launching flop, so a lead of about 43 ps over that flop. The tree's delays at SS are 1.7 times
+# those at FF. A lead of 120 ps spared the history SRAMs' write data its hold buffers on one placement, but the higher
+# tree levels that it needs carried the SRAMs' clock wires, which delayed the registers below them, and on another
+# placement the top then held 8,518 hold buffers against 6,501 with this lead.
+set top_sram_clock_lead 75
 
 # Timing repair at both corners, in ps
 set top_timing_corners {slow SS fast FF}

@@ -170,7 +170,7 @@ signoff-lane: $(LANE)/final.gds $(LANE)/synth/synth.v
 # Rebuild both levels to GDS, sign each off whole, and run the project's own checks on the routed netlists and
 # layouts beside them. The top's run waits for the lane's, whose whole run it reads. Every step runs even when an
 # earlier one fails, and the target fails at the end if any did.
-OWN_STEPS := lane-reports top-reports check-floorplan check-floorplan-top check-fourstate check-shift-enable check-shift-enable-top \
+OWN_STEPS := lane-reports top-reports check-floorplan check-floorplan-top check-fourstate check-shift-enable check-shift-enable-top eq-final \
 	"check-scan-lane SCAN_LANE_NETLIST=$(LANE)/final.v" \
 	"check-scan-top SCAN_TOP_NETLIST=$(TOP)/final.v SCAN_LANE_NETLIST=$(LANE)/final.v"
 .PHONY: signoff signoff-levels signoff-own

@@ -135,6 +135,54 @@ Runs top-hold-3 to top-hold-5 pass flat timing across the lanes
 skew at SS, run top-hold-5) and the converter reports of all eight lanes at
 both corners.
 
+The release candidate
+---------------------
+
+The whole rebuilds that followed, from synthesis on the new lane views and
+with the chains stitched by leaf (``scan_leaf.rst``), drew a new placement of
+the top each time, and the planned lead of 120 ps went wrong on it. The tree
+stage hangs each SRAM's buffer, which stays beside the SRAM, on a net several
+levels up, and five of them landed on one fourth-level net. Their wires
+delayed the registers below that net, so that ``u_hist.g_lane[N].head``
+launched about 100 ps before ``rec`` captured at FF. The top held 8,518 hold
+buffers, 3,371 of them between core registers and 3,667 at SRAM inputs. Taking
+the first level that meets the lead instead of the nearest one changed nothing
+there, and moving the buffer beside the net's driver clocked two SRAMs 160 and
+180 ps after the registers. The lead is therefore 75 ps again (6,501 buffers
+on that placement).
+
+On the same placement, the global-route stage's hold repair was then left
+out, so that hold is repaired only on the extracted wires after detailed
+routing (``flow/top/route_hold.tcl``), with the same 10 ps margin: 4,980
+buffers. The global routes' estimate had sent thousands of paths below the
+margin that kept 30 ps or more once extracted, as above. The post-route
+repair put in 1,032 buffers and the router ended with no violation. The lane's
+global-route repair was kept, since the lane holds 678 buffers in all.
+
+Run rc-1 (``scan_leaf.rst``) rebuilt both levels from synthesis with these
+settings. ``make hold-classes-lane`` and ``make hold-classes-top`` give:
+
+=============================== =========== =========== =========== ===========
+Hold buffers                    Lane, 1.0   Lane, rc-1  Top, 1.0    Top, rc-1
+=============================== =========== =========== =========== ===========
+Scan links                      2,555       284         5,147       525
+Ports                           321         312         543         430
+Lane pins                       --          --          79          34
+rx_clk to core_clk, in shift    229         0           --          --
+hclk registers, in shift        --          --          271         0
+SRAM inputs                     --          --          1,700       2,247
+core_clk registers              78          82          1,226       558
+All                             3,183       678         8,966       3,794
+=============================== =========== =========== =========== ===========
+
+The SRAM inputs are now the top's largest class. The realized leads came out
+between 18 and 97 ps, under the planned 75 ps at the history SRAMs, because the
+tree stage predicts a level's arrival from the buffer's delay at its leaf, while
+the wire from a higher net to the buffer beside the SRAM is longer. Going up
+further delays the registers below, as above. A separate branch for the SRAMs
+from the root of the tree, with delay cells to set the lead, would leave the
+register tree as it is; it was not tried.
+
 Not checked
 -----------
 

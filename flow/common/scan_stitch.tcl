@@ -512,7 +512,8 @@ proc scan_head_net {index} {
 }
 
 # Return the input pin, on the buffers and inverter pairs ahead of a chain's scan output port, that the chain's last
-# flop drives
+# flop drives. The walk stops at a net that has other loads, since repair may have put a buffer there that the
+# functional logic shares, and that buffer must stay on the old flop; the part left behind must not invert.
 proc scan_tail_pin {index} {
     set net [[[ord::get_db_block] findBTerm "scan_out\[$index\]"] getNet]
     while {1} {
@@ -523,10 +524,36 @@ proc scan_tail_pin {index} {
         set input [[$driver getInst] findITerm A]
         set net [$input getNet]
         set source [scan_driver $net]
-        if {$source ne "NULL" && [[[$source getInst] getMaster] findMTerm SI] ne "NULL"} {
+        if {$source eq "NULL"} {
+            error "scan_stitch: scan_out\[$index\] has an undriven net on its way"
+        }
+        if {[[[$source getInst] getMaster] findMTerm SI] ne "NULL"} {
             return $input
         }
+        if {[llength [$net getITerms]] > 2 || [llength [$net getBTerms]]} {
+            break
+        }
     }
+
+    # Check that the shared part from the old last flop to this net does not invert
+    set inversions 0
+    set shared $net
+    while {1} {
+        set source [scan_driver $shared]
+        set inst [$source getInst]
+        if {[[$inst getMaster] findMTerm SI] ne "NULL"} break
+        if {![regexp {^(BUF|HB|INV)} [[$inst getMaster] getName]]} {
+            error "scan_stitch: scan_out\[$index\] is fed through [$inst getName], which is no buffer"
+        }
+        if {[regexp {^INV} [[$inst getMaster] getName]]} {
+            incr inversions
+        }
+        set shared [[$inst findITerm A] getNet]
+    }
+    if {$inversions % 2} {
+        error "scan_stitch: scan_out\[$index\] shares an inverting buffer with the functional logic"
+    }
+    return $input
 }
 
 # Remove buffers and inverters that drive nothing once the links have moved, with their output nets

@@ -22,11 +22,10 @@ global_route -allow_congestion -congestion_report_file $build/global_route_conge
 estimate_parasitics -global_routing
 report_scene_slack global_route "before repair, "
 
-# Repair limits and setup on the routed wires, legalize and route again. Hold waits for the extracted wires of the
-# routed top, since the global routes' estimate took thousands of paths below the margin that kept 30 ps or more
-# once extracted.
+# Repair limits, setup and hold on the routed wires, legalize and route again
 repair_design
 repair_timing -setup
+repair_timing -hold -hold_margin $top_hold_margin
 detailed_placement
 check_placement -verbose
 global_route -allow_congestion -congestion_report_file $build/global_route_congestion.rpt -verbose

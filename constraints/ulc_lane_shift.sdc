@@ -37,9 +37,3 @@ set flop_data_pins [get_pins -of_objects [all_registers -edge_triggered] -filter
 # The elastic buffer's entries, write pointer and overflow toggle reach core_clk flops only at their D pins
 set write_side [get_cells {u_ebuf.g_entry* u_ebuf.wr_gray* u_ebuf.overflow_toggle*}]
 set_false_path -hold -from $write_side -to $flop_data_pins
-
-# The resets reach the flops' D pins through the bypassed synchronizers
-set_false_path -hold -from [get_ports {core_rst_n rx_rst_n}] -to $flop_data_pins
-
-# The error bus and the step size keep their functional minimum of 15 ps, which the tester's 0 would undo here
-set_false_path -hold -from [get_ports -filter "direction == input" {err_* cfg_*}] -to $flop_data_pins

@@ -42,9 +42,3 @@ set flop_data_pins [get_pins -of_objects [all_registers -edge_triggered] -filter
 # The register handshake reaches the other domain's flops only at their D pins
 set handshake_sources [get_cells {u_ahb.req_* u_ahb.request* u_ahb.resp_rdata* u_ahb.acknowledge*}]
 set_false_path -hold -from $handshake_sources -to $flop_data_pins
-
-# The resets reach the flops' D pins through the bypassed synchronizers
-set_false_path -hold -from [get_ports {core_rst_n hresetn}] -to $flop_data_pins
-
-# The chain, error and AHB inputs reach flops only at their D pins
-set_false_path -hold -from [get_ports -filter "direction == input" {sum_in_* err_in_* ahb_*}] -to $flop_data_pins

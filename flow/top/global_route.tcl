@@ -25,7 +25,12 @@ report_scene_slack global_route "before repair, "
 # Repair limits, setup and hold on the routed wires, legalize and route again
 repair_design
 repair_timing -setup
+# Keep hold buffers off the converter data, whose delays must match within 40 ps at the lanes' capture flops. The
+# global routes' estimate put two on rxN_data[1] and rxN_frame of every lane, which had over 100 ps of hold to spare
+# once routed.
+set_dont_touch [converter_data_nets]
 repair_timing -hold -hold_margin $top_hold_margin
+unset_dont_touch [converter_data_nets]
 detailed_placement
 check_placement -verbose
 global_route -allow_congestion -congestion_report_file $build/global_route_congestion.rpt -verbose

@@ -24,7 +24,12 @@ report_scene_slack route "extracted, before repair, "
 # Repair hold where the extracted wires took it below the margin that the global routes' estimate gave, legalize
 # and route the repairs. The estimate missed by up to 12 ps at the AHB inputs in shift.
 global_route -start_incremental
+# Keep hold buffers off the converter data, whose delays must match within 40 ps at the lanes' capture flops. The
+# global routes' estimate put two on rxN_data[1] and rxN_frame of every lane, which had over 100 ps of hold to spare
+# once routed.
+set_dont_touch [converter_data_nets]
 repair_timing -hold -hold_margin $top_hold_margin
+unset_dont_touch [converter_data_nets]
 detailed_placement
 global_route -end_incremental
 report_scene_slack route "repaired, "

@@ -39,3 +39,8 @@ proc read_top_mode_constraints {func_sdc shift_sdc corners} {
     read_constraints $shift_sdc -mode shift
     set_mode func
 }
+
+# Return the converter data nets, from the rx ports through their buffers to the lanes' pins
+proc converter_data_nets {} {
+    return [get_nets -of_objects [concat [get_ports {rx*_data* rx*_frame}] [get_pins {u_lane*/rx_data* u_lane*/rx_frame}]]]
+}

@@ -151,37 +151,53 @@ there, and moving the buffer beside the net's driver clocked two SRAMs 160 and
 180 ps after the registers. The lead is therefore 75 ps again (6,501 buffers
 on that placement).
 
-On the same placement, the global-route stage's hold repair was then left
-out, so that hold is repaired only on the extracted wires after detailed
-routing (``flow/top/route_hold.tcl``), with the same 10 ps margin: 4,980
-buffers. The global routes' estimate had sent thousands of paths below the
-margin that kept 30 ps or more once extracted, as above. The post-route
-repair put in 1,032 buffers and the router ended with no violation. The lane's
-global-route repair was kept, since the lane holds 678 buffers in all.
+Three more changes were tried on the way to the release and two were taken
+back:
 
-Run rc-1 (``scan_leaf.rst``) rebuilt both levels from synthesis with these
-settings. ``make hold-classes-lane`` and ``make hold-classes-top`` give:
+- Leaving hold out of the top's global-route stage, so that only the
+  extracted wires after detailed routing set it, gave 4,980 buffers on that
+  placement. On the next placement the repair on the extracted wires put
+  about 120 ps of buffers on every ``rxN_data[1]``, and the converter data
+  delay spread reached 131 ps against its limit of 40 ps. The stage repairs
+  hold again.
+- The shift exceptions from the lane's reset, error and step ports, and from
+  the top's reset, chain, error and AHB ports, were taken out, because
+  sign-off's ``constrained`` check refuses a port that is timed for setup with
+  its hold cut (40 lane ports). The exceptions from the elastic buffer's write
+  side and the register handshake stay, and the lane's functional budget of
+  15 ps on the error and step inputs stays, though the shift mode's tester
+  budget of 0 binds those inputs again.
+- Even with the global-route repair, two hold buffers came onto
+  ``rxN_data[1]`` and ``rxN_frame`` of every lane, where the routed top had
+  over 100 ps of hold to spare, and the spread was 54.8 ps. The top's three
+  hold repairs now leave the converter data nets alone (``converter_data_nets``
+  in ``flow/top/views.tcl``). The spread is back within its limit and the
+  converter reports pass.
+
+Run make-signoff-2, the sign-off of release 1.1, gives (``make
+hold-classes-lane``, ``make hold-classes-top`` on its layout):
 
 =============================== =========== =========== =========== ===========
-Hold buffers                    Lane, 1.0   Lane, rc-1  Top, 1.0    Top, rc-1
+Hold buffers                    Lane, 1.0   Lane, 1.1   Top, 1.0    Top, 1.1
 =============================== =========== =========== =========== ===========
-Scan links                      2,555       284         5,147       525
-Ports                           321         312         543         430
-Lane pins                       --          --          79          34
+Scan links                      2,555       284         5,147       340
+Ports                           321         386         543         653
+Lane pins                       --          --          79          0
 rx_clk to core_clk, in shift    229         0           --          --
-hclk registers, in shift        --          --          271         0
-SRAM inputs                     --          --          1,700       2,247
-core_clk registers              78          82          1,226       558
-All                             3,183       678         8,966       3,794
+hclk registers                  --          --          271         9
+SRAM inputs                     --          --          1,700       1,307
+core_clk registers              78          75          1,226       1,043
+All                             3,183       745         8,966       3,352
 =============================== =========== =========== =========== ===========
 
-The SRAM inputs are now the top's largest class. The realized leads came out
-between 18 and 97 ps, under the planned 75 ps at the history SRAMs, because the
-tree stage predicts a level's arrival from the buffer's delay at its leaf, while
-the wire from a higher net to the buffer beside the SRAM is longer. Going up
-further delays the registers below, as above. A separate branch for the SRAMs
-from the root of the tree, with delay cells to set the lead, would leave the
-register tree as it is; it was not tried.
+The SRAM inputs and the core registers are now the top's largest classes.
+The realized SRAM leads come out under the planned one where the tree stage
+predicts a level's arrival from the buffer's delay at its leaf, while the
+wire from a higher net to the buffer beside the SRAM is longer, and going up
+further delays the registers below. A separate branch for the SRAMs from the
+root of the tree, with delay cells to set the lead, would leave the register
+tree as it is; it was not tried. The lane's input ports went from 321 to 386,
+since the error and step inputs need their buffers in the shift mode again.
 
 Not checked
 -----------

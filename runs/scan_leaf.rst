@@ -27,7 +27,7 @@ both levels now stitches them again (``stitch_scan_chains_by_leaf`` in
   Inside a leaf each flop is followed by the nearest one left.
 - The chain's head net behind ``scan_in`` and the buffer ahead of
   ``scan_out`` are kept, and buffers that drive nothing once the links have
-  moved are removed (1 in the lane, 24 in the top, in rc-1).
+  moved are removed (1 in the lane and 21 in the top in run make-signoff-2).
 - The stage writes ``scan_chains.txt``, which the shift check reads, and
   repairs slew and load on the new links before the timing repair.
 
@@ -40,38 +40,41 @@ scan-links-fault`` shows it failing on a missing layout.
 Results
 -------
 
-Release 1.0 is the build of run make-signoff-1. Run rc-1 is the release
-candidate: both levels rebuilt from synthesis with ``make lane-handoff
-top-handoff THREADS=8`` at commit ``8825248``, with the restitching, the
-constraint changes of ``hold_classes.rst`` and the recovery stage of
-``recovery.rst``.
+Release 1.0 is the build of run make-signoff-1, and release 1.1 that of run
+make-signoff-2 (``release_1.1.rst``), which also carries the constraint
+changes of ``hold_classes.rst`` and the recovery stage of ``recovery.rst``.
+``make scan-links`` gives:
 
 =================================== =============== =============== =============== ===============
-Scan links                          Lane, 1.0       Lane, rc-1      Top, 1.0        Top, rc-1
+Scan links                          Lane, 1.0       Lane, 1.1       Top, 1.0        Top, 1.1
 =================================== =============== =============== =============== ===============
 Links                               7,830           7,830           12,129          12,129
-Links between leaves                3,685           502             4,373           583
-Link wire between cell centres      11,088 um       15,442 um       30,585 um       30,894 um
-Hold buffers on links               2,559           284             5,160           531
-Hold buffers on links between       2,548           271             5,141           517
+Links between leaves                3,685           502             4,373           482
+Link wire between cell centres      11,088 um       15,406 um       30,585 um       28,848 um
+Hold buffers on links               2,559           284             5,160           342
+Hold buffers on links between       2,548           272             5,141           321
 leaves
-All hold buffers of the level       3,183           678             8,966           3,794
+All hold buffers of the level       3,183           745             8,966           3,352
 =================================== =============== =============== =============== ===============
 
-The hold buffers on scan links fell by 89% in the lane and 90% in the top,
+The hold buffers on scan links fell by 89% in the lane and 93% in the top,
 against the release's target of 75%. The lane's links grew by 39% in length,
 because the leaves come in the order of their arrival, not of their place. The
-top's stayed as long, since its 581 core_clk leaves are larger and fewer links cross
-between them.
+top's got 6% shorter, since its 480 core_clk leaves are larger and fewer links
+cross between them.
 
 The scan shift check (``make check-scan-lane``, ``make check-scan-top``)
-passes on the routed netlists of rc-1, all 18 chains:
+passes on the routed netlists with the chain lists of the tree stage, all 18
+chains, in run make-signoff-2.
 
-.. code-block:: text
-
-   scan shift: chain 0 passed, 512 flops, 511 cycles, output parity 0
-   scan shift: chain 1 passed, 7318 flops, 7318 cycles, output parity 0
-   SCAN SHIFT PASS: 18 chains, flush and pattern
+The first trial of the restitching (run rc-1) failed the lane's equivalence
+proof at ``u_ctrl.smp_q[7]``, and sign-off's ``equiv`` check named the same
+register. The walk back from a scan output had passed a slew buffer that the
+elastic buffer's read mux shares, and moved it to the new last flop, so the
+mux read ``u_ebuf.g_entry[0].value[0]`` in place of ``g_entry[6].value[7]``.
+The walk now stops at a net with other loads and checks that the part it
+leaves behind does not invert. Both levels' routed netlists are then proved
+equal to the RTL (``equivalence_final.rst``).
 
 What remains
 ------------

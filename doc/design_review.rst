@@ -119,7 +119,9 @@ the crossing bound, the IR-drop split and the port counts sound.
        the strip closed as well setup fell to -39.1 ps. With the SRAMs'
        clock lead of run top-hold-1 the count rose to 54 tracks on 44
        edges, none on a net that the lead moved, and detailed routing is
-       still clean. Failing for the global route's count, open in the run
+       still clean. In release 1.1 (run make-signoff-2), with some 5,600
+       fewer hold buffers, it is 26 tracks on 20 edges, 18 of them in the
+       north band. Failing for the global route's count, open in the run
        records "Top global-route overflow" and "Top hold buffers and the
        SRAMs' clock".
    * - R7

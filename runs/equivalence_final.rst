@@ -124,3 +124,35 @@ What is not checked
   same lane netlist that the top's view was written from.
 - Release 1.1's netlists, on which the targets have not been run yet. Neither
   target is part of ``make signoff`` or CI.
+
+Release 1.1
+-----------
+
+Release 1.1 changes the routed netlists by the restitching of the chains in
+the tree stage and by the recovery stage, so both proofs were made again on
+its layout, and ``make signoff`` now runs ``make eq-final`` among its own
+checks.
+
+The first proof of the restitched lane failed (exit 1) at ``sub_i``, with
+``u_rx_reset_core.stage3`` and the gate ahead of it as suspects, and
+sign-off's ``equiv`` check of the same lane named ``u_ctrl.smp_q[7]``. A
+compare of the placed and routed netlists, pin by pin through buffers, found
+one input of the elastic buffer's read mux moved from
+``u_ebuf.g_entry[6].value[7]`` to ``g_entry[0].value[0]``. The restitching had
+walked back from a scan output through a slew buffer that the mux shares and
+moved it to the new last flop. A proof of the netlist written from the tree
+stage's database failed the same way. The walk now stops at a shared net
+(``scan_leaf.rst``), and both proofs pass:
+
+========================= ======================= ============================
+Figure                    ``ulc_lane``            ``ulc_top``
+========================= ======================= ============================
+Netlist                   commit ``c2b1034``,     commit ``c2b1034``,
+                          clean clone             clean clone
+Verdict                   equivalent (exit 0),    equivalent (exit 0),
+                          complete                complete, an x of the
+                                                  reference taken as any value
+========================= ======================= ============================
+
+The proofs of run make-signoff-2 are among its own checks
+(``release_1.1.rst``).

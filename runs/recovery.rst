@@ -167,3 +167,30 @@ What was not checked
   Every swap replaces a cell with the twin of the same name but for its
   threshold suffix.
 - The top was not laid out again on the recovered lane's views.
+
+Release 1.1
+-----------
+
+In release 1.1 the stage leaves 10 ps of setup at SS, not the 5 ps of run
+recover-1 (``lane_recover_setup_margin``, ``top_recover_setup_margin``), since
+the top times the lane by its view and the recovered lane's least period had
+come within 5 ps of the clock. It runs on each level's own routed database of
+that release, built from synthesis. In run make-signoff-2 (``recover.log`` of
+each level, the flow's timer, power at TT with the tool's default activity):
+
+=============================== =============== =============== =============== ===============
+Figure                          Lane, before    Lane, after     Top, before     Top, after
+=============================== =============== =============== =============== ===============
+Cells swapped                   --              4,439           --              4,179
+SLVT share                      17.5%           5.8%            8.9%            0.9%
+Setup, func SS                  --              +10.0 ps        --              +10.0 ps
+Power at TT, default activity   137.36 mW       136.14 mW       133.52 mW       131.47 mW
+Leakage at TT                   93.8 uW         67.0 uW         1,523.2 uW      1,489.2 uW
+=============================== =============== =============== =============== ===============
+
+Sign-off's power on the workload, with the hold buffers and the restitching
+that came with the release, is 14.47 mW for the lane (14.87 at release 1.0)
+and 216.1 mW for the top (219.4), whose split by kind is in
+``release_1.1.rst``. The recovered netlists are proved equal to the RTL
+(``equivalence_final.rst``), and every sign-off check of both levels ran on
+them in run make-signoff-2.

@@ -21,7 +21,8 @@ or ``FF``, and ``MODE`` is ``func`` or ``shift``.
 ========================= ====================================================================
 File                      Content
 ========================= ====================================================================
-``LEVEL.odb``             The routed database (``route.odb``), in the layout tool's own schema
+``LEVEL.odb``             The routed database after the recovery stage (``recover.odb``), in the
+                          layout tool's own schema
 ``LEVEL.def``             The routed DEF, for tools that can't read that schema
 ``LEVEL.v``               The routed netlist, without fill cells
 ``LEVEL.gds``             The merged GDS. The top holds the lane's GDS, and its SRAM cells
@@ -129,6 +130,16 @@ a port with no constrained path (the scan controls in the shift mode, unused
 ``upd_rec`` bits) that property gave the input delay as a negative slack with
 the hand-off SDC and INF with the committed one, so the check now times the
 paths from and to each port and counts a port without any as INF.
+
+Release 1.1
+-----------
+
+For release 1.1 the same command ran in a clean clone of commit ``892652c``
+with a copy of run make-signoff-2's layout, from 05:41 to 06:11 UTC, and every
+check of its stand-alone SDC passed, the largest difference 0.00 ps. The
+views now come from each level's recovered database. Its manifest is in
+``release_1.1.rst``; the one below is release 1.0's. The port table below was
+not made again for 1.1.
 
 Manifest
 --------

@@ -127,6 +127,22 @@ release-1.0         both  --release on     +57.4  0       +10.5 54       0     5
                           make-signoff-1,                                      50,647 um2
                           SIGNOFF PASS                                         placed
                           at both levels
+leaf-stitch-1       both  routed, chains   +16.6  0       +11.9 50       0     --           scan_leaf.rst
+                          stitched by leaf
+                          (flow's timer)
+rc-1                both  routed, lane     +10.0  0       +12.5 36       0     --           scan_leaf.rst,
+                          fails its                                                         hold_classes.rst
+                          equivalence
+                          proof (flow's
+                          timer)
+record-1.1          both  routed, record   +12.5  0       +9.8  26       0     53.3% of     release_1.1.rst
+                          renewed, lane                                        50,647 um2
+                          SIGNOFF PASS                                         placed
+make-signoff-2      both  routed, make     MS2_ROW
+                          signoff from a
+                          clean clone
+                          with the release
+                          bars
 =================== ===== ================ ====== ======= ===== ======== ===== ============ ================
 
 The RTL was frozen at commit ``384edf9``, after runs lane-signoff-3 and the

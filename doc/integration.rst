@@ -11,14 +11,19 @@ AHB fabric on its north edge. These notes give what you need for that. The
 ports and registers are specified in the interface specification, and the
 function, clocks and floorplan in the specification and plan.
 
-The figures come from the run of record, make-signoff-1, which ran ``make
-signoff`` on a clean checkout. It rebuilt both levels to GDS, signed each off
-whole and ran the project's own checks on them, among them the reports across
-the lanes and the top with the routed lane in all eight places (``make
-top-reports``, called "top reports" below). Both levels gave SIGNOFF PASS,
-and every own check passed. Every table names the run of each figure. A
-figure marked "estimate" rests on the SRAMs' typical-only timing view or on
-the SRAM powers assumed in section Power.
+These notes describe release 1.1 (commit ``892652c``). Its figures come from
+the run of record, make-signoff-2, which ran ``make signoff`` on a clean
+checkout. It rebuilt both levels to GDS, signed each off whole and ran the
+project's own checks on them, among them the reports across the lanes and the
+top with the routed lane in all eight places (``make top-reports``, called
+"top reports" below). The lane gave SIGNOFF PASS, and every own check
+passed. Every table names the run of each figure. Release 1.0 (commit
+``0acf6d4``, run make-signoff-1) has the same RTL, ports, floorplan and port
+budgets. Release 1.1 changes the layout and the shift mode's hold checks: the
+scan chains are stitched by clock leaf, the hold repair is smaller, and cells
+with spare setup slack are moved from SLVT to LVT. A figure marked "estimate"
+rests on the SRAMs' typical-only timing view or on the SRAM powers assumed in
+section Power.
 
 
 Outline and floorplan
@@ -28,7 +33,8 @@ Outline and floorplan
    :alt: Floorplan of the top with the eight lanes, the SRAM columns in the
          spine, the keep-out and the north band
 
-The floorplan of run make-signoff-1, north up. The lanes are light blue, the
+The floorplan of run make-signoff-1, north up, which release 1.1 keeps except
+for the places of the pins within their regions. The lanes are light blue, the
 SRAMs green, and the black gaps between the SRAM columns are the logic
 channels. The keep-out is the dark square at the foot of the spine, the north
 band is the black strip above the lanes, and the red marks are pins. This
@@ -40,7 +46,7 @@ The outlines were fixed at RTL freeze, as the specification and plan derives
 them in section Outlines at RTL freeze. Each comes from the cells of the
 frozen netlist and the starting utilization of its level, 58% for the lane
 and 52% for the top's own core. The sign-off goal ``die_area_um2`` holds each
-level to its outline, and the lane's LEF and the routed DEF of make-signoff-1
+level to its outline, and the lane's LEF and the routed DEF of make-signoff-2
 have exactly these sizes.
 
 .. list-table::
@@ -97,7 +103,7 @@ blocks cells there and places routing obstructions on M1 to M6, and no top
 port is placed on the south edge over it. The top's M7 supply straps cross the
 keep-out like the rest of the die, four VDD and four VSS straps at the pitch
 given in section Power. The top's router may also use M7 there, although in
-make-signoff-1 no signal wire of the top crosses the keep-out on any layer. M8
+make-signoff-2 no signal wire of the top crosses the keep-out on any layer. M8
 and M9 are free.
 
 You can therefore route the monitor on M1 to M6 inside the keep-out and leave
@@ -115,8 +121,9 @@ edge, on M4 on the west and east edges and on M5 on the north and south
 edges. Within a group the pins are at least two tracks apart (0.096 um). The
 flow's pin script (``flow/top/floorplan.tcl``) keeps each group inside the
 region of the third column, and the pin placer chooses the places within it.
-The spans in the fourth column are those of the routed DEF of make-signoff-1.
-They can move within the region when the top is built again.
+The spans in the fourth column are those of the routed DEF of make-signoff-2.
+They can move within the region when the top is built again, and the west,
+east and north groups did move between releases 1.0 and 1.1.
 
 .. list-table::
    :header-rows: 1
@@ -125,24 +132,24 @@ They can move within the region when the top is built again.
    * - Ports
      - Edge
      - Region
-     - Span in make-signoff-1
+     - Span in make-signoff-2
      - Layer
    * - ``err_out_*`` (32), ``sum_in_*`` (44)
      - West
      - y = 226.260 to 241.380, upper half of the band
-     - y = 226.332 to 229.308 (``err_out_*``) and 229.404 to 233.532
+     - y = 226.332 to 229.500 (``err_out_*``) and 229.116 to 233.532
        (``sum_in_*``)
      - M4
    * - ``err_in_*`` (32), ``sum_out_*`` (44)
      - East
      - y = 226.260 to 241.380
-     - y = 226.332 to 236.124, the two groups interleaved
+     - y = 226.332 to 234.108, the two groups interleaved
      - M4
    * - ``ahb_*`` (86), ``hclk``, ``hresetn``
      - North
      - x = 218.754 to 281.361, over the west half of the spine
-     - x = 218.844 to 238.428 (``hresetn`` at 227.964, ``hclk`` at
-       232.092)
+     - x = 218.844 to 237.660 (``hresetn`` at 224.604, ``hclk`` at
+       229.020)
      - M5
    * - ``core_clk``, ``core_rst_n``, ``scan_en``, ``test_mode``,
        ``scan_in[17:16]``, ``scan_out[17:16]``
@@ -153,7 +160,7 @@ They can move within the region when the top is built again.
    * - ``syn_out_*`` (33)
      - North
      - x = 293.361 to 355.968, over the east half of the spine
-     - x = 293.436 to 296.508
+     - x = 350.268 to 355.932
      - M5
    * - ``scan_in`` and ``scan_out`` bits 2k and 2k+1 (4 per lane)
      - North
@@ -169,7 +176,7 @@ They can move within the region when the top is built again.
 
 Under each lane the converter pins lie, from west to east, in the order
 ``rxN_rst_n``, ``rxN_frame``, ``rxN_data[5]`` to ``rxN_data[2]``,
-``rxN_clk``, ``rxN_data[0]``, ``rxN_data[1]`` in make-signoff-1. Route them
+``rxN_clk``, ``rxN_data[0]``, ``rxN_data[1]`` in make-signoff-2. Route them
 from the tile as one matched group, because the window of section Converter
 ports is counted at these pins.
 
@@ -189,7 +196,7 @@ DEF. The chip's grid must meet them from M8.
    :widths: 30 70
 
    * - Item
-     - Value (make-signoff-1)
+     - Value (make-signoff-2)
    * - M7 straps
      - 53 VDD and 53 VSS, vertical, 0.544 um wide, each net at a pitch of
        10.8 um across the whole die, from y = 0.531 to 241.389
@@ -229,7 +236,7 @@ grid may take up to 1.29% at the block.
    * - Lane
      - 1.0%
      - 0.25%
-     - make-signoff-1
+     - make-signoff-2
    * - Top
      - 2.0%
      - 1.35% on VDD, 1.46% on VSS (estimate)
@@ -291,19 +298,19 @@ and balance your own logic against the block's insertion given here.
      - make-signoff-1
    * - ``core_clk``
      - Mean arrival over all 70,563 core_clk flops, lanes included
-     - 401.7 ps
-     - 245.0 ps
-     - make-signoff-1, top reports
+     - 410.5 ps
+     - 253.6 ps
+     - make-signoff-2, top reports
    * - ``core_clk``
      - Latest arrival at any flop (limit 590 ps)
-     - 454.4 ps
-     - 281.3 ps
-     - make-signoff-1, top reports
+     - 459.0 ps
+     - 289.5 ps
+     - make-signoff-2, top reports
    * - ``core_clk``
      - Skew across the lanes and the top (limit 100 ps)
-     - 61.5 ps
-     - 50.1 ps
-     - make-signoff-1, top reports
+     - 58.6 ps
+     - 54.7 ps
+     - make-signoff-2, top reports
    * - ``hclk``
      - Mean arrival at the top's registers, from which the AHB budgets count
      - 403.0 ps
@@ -312,9 +319,9 @@ and balance your own logic against the block's insertion given here.
    * - ``rxN_clk``
      - Latest arrival at a lane's converter flops, worst of the eight
        (limit 350 ps)
-     - 174.3 ps
-     - 102.9 ps
-     - make-signoff-1, top reports
+     - 173.8 ps
+     - 102.4 ps
+     - make-signoff-2, top reports
 
 Balance the chip's link registers and its AHB fabric to the mean arrivals of
 ``core_clk`` and ``hclk`` at both corners. The port budgets in section Port
@@ -412,9 +419,11 @@ Converter ports
 ---------------
 
 At the slow and the fast corner the block keeps these margins against the
-converter window, worst of the eight lanes (make-signoff-1, top reports).
+converter window, worst of the eight lanes (make-signoff-2, top reports).
 They bound the skew that you may add between ``rxN_clk`` and its data on the
-way from the tile to the pins.
+way from the tile to the pins. The top's hold repair leaves the converter data
+nets alone, so that no hold buffer delays one of a lane's seven inputs against
+the others.
 
 .. list-table::
    :header-rows: 1
@@ -424,13 +433,13 @@ way from the tile to the pins.
      - SS
      - FF
    * - Setup margin, by which data may arrive later than the window states
-     - 345.9 ps
-     - 311.9 ps
+     - 350.3 ps
+     - 315.6 ps
    * - Hold margin, by which data may change earlier
-     - 167.7 ps
-     - 238.1 ps
+     - 163.0 ps
+     - 234.7 ps
    * - Data delay spread over a lane's seven inputs (limit 40 ps)
-     - 1.1 ps
+     - 5.6 ps
      - 1.4 ps
 
 
@@ -535,10 +544,23 @@ loaded. The longest chain sets the shift time, 12,019 cycles or 120.2 us a
 load at 100 MHz. ``scan_en`` reaches every scan flop through a buffer tree of
 the top (303 buffers in top-route-4).
 
-The chains are those stitched in make-signoff-1. The shift check of all 18
-chains (``make check-scan-top``, flush with zeros and ones and a pseudo-random
-pattern) passed on its routed netlist, with the routed lane's netlist in each
-lane.
+The tree stage stitches the chains again once the clock trees are built. Each
+chain visits its flops leaf by leaf, with the leaves in falling order of their
+clock arrival, so that a link between two leaves launches from the later one.
+In make-signoff-2 this leaves 284 hold buffers on the scan links of a lane and
+342 in the top, against 2,559 and 5,160 in make-signoff-1. The chains keep the
+domains, ports and lengths of the table. The shift check of all 18 chains
+(``make check-scan-top``, flush with zeros and ones and a pseudo-random
+pattern) passed on the routed netlist of make-signoff-2, with the routed
+lane's netlist in each lane.
+
+In the shift mode the constraints leave the D pins of flops out of the hold
+checks on paths from each lane's elastic-buffer write side and from the top's
+register handshake. Those paths reach their flops only at the D pin, which
+shift does not select, because ``scan_en`` holds SE at 1 on every scan flop.
+``make check-shift-enable`` and ``make check-shift-enable-top`` check this
+on the routed netlists, and both passed in make-signoff-2. The functional mode
+times these paths in full.
 
 
 Roles in a chain
@@ -609,14 +631,14 @@ Liberty view and no layout. Every figure that rests on them is an estimate:
 The figures of the lane alone and the converter margins involve no SRAM. The
 clock figures depend on the SRAMs only through the load of their clock pins,
 each behind a buffer of its own. Each of these buffers hangs higher up the
-``core_clk`` tree than the registers' leaves, so every SRAM is clocked ahead of
-the top's core registers, by 43.5 to 85.7 ps at SS in make-signoff-1. The lead
-covers the SRAMs' 50 ps hold time, which spares their input paths most hold
-buffers. The routed top holds 8,966 hold buffers, against 16,058 in
-top-route-5, where the SRAMs were clocked after their registers. The lead
-was planned for the fakeram view, so plan it again for the real memories'
-hold time and clock to output (``top_sram_clock_lead`` in
-``flow/top/settings.tcl``).
+``core_clk`` tree than the registers' leaves, so every SRAM is clocked ahead
+of the top's core registers, by 47.7 to 71.1 ps at SS in make-signoff-2. The
+lead offsets the SRAMs' 50 ps hold time, which spares their input paths many
+hold buffers. The routed top holds 3,352 hold buffers in make-signoff-2, 1,307
+of them at SRAM inputs, against 16,058 in top-route-5, where the SRAMs were
+clocked after their registers. The lead was planned for the fakeram view, so
+plan it again for the real memories' hold time and clock to output
+(``top_sram_clock_lead`` in ``flow/top/settings.tcl``).
 
 
 Limitations and open items
@@ -626,9 +648,9 @@ Limitations and open items
   must merge the real memories, with the same outline and pins, and time the
   block again with their real views. The top's DRC took each SRAM as its LEF
   pins.
-- The top's global route ends 54 tracks over the router's reserve on 44 gcell
-  edges, 42 of them on 40 edges in the lowest rows of the north band
-  (make-signoff-1). Detailed routing ends with no violation.
+- The top's global route ends 26 tracks over the router's reserve on 20 gcell
+  edges, 18 of them on 18 edges in the lowest rows of the north band
+  (make-signoff-2). Detailed routing ends with no violation.
 - The top's IR drop assumes the supply at every M7 strap, not the chip's bumps
   and grid.
 - The shift mode and the TT corner were not timed flat across the lanes and
@@ -637,8 +659,8 @@ Limitations and open items
   the two clocks were timed in shift only inside the lane, with both clocks
   at once.
 - DRC reports 122,752 markers in the 13 rules that the kit's stock blocks
-  break too (make-signoff-1), and 14,707 in 12 such rules in the lane
-  (make-signoff-1). Your chip-level DRC will see them.
+  break too (make-signoff-1), and 14,830 in 11 such rules in the lane
+  (make-signoff-2). Your chip-level DRC will see them.
 - The block has no capture mode and no test patterns. Only the shift of its
   chains is constrained and checked.
 - The design is about 50% over its planned size of 224,000 cells at TAPS 3,

@@ -13,17 +13,21 @@ function, clocks and floorplan in the specification and plan.
 
 These notes describe release 1.1 (commit ``892652c``). Its figures come from
 the run of record, make-signoff-2, which ran ``make signoff`` on a clean
-checkout. It rebuilt both levels to GDS, signed each off whole and ran the
-project's own checks on them, among them the reports across the lanes and the
-top with the routed lane in all eight places (``make top-reports``, called
-"top reports" below). The lane gave SIGNOFF PASS, and every own check
-passed. Every table names the run of each figure. Release 1.0 (commit
-``0acf6d4``, run make-signoff-1) has the same RTL, ports, floorplan and port
-budgets. Release 1.1 changes the layout and the shift mode's hold checks: the
-scan chains are stitched by clock leaf, the hold repair is smaller, and cells
-with spare setup slack are moved from SLVT to LVT. A figure marked "estimate"
-rests on the SRAMs' typical-only timing view or on the SRAM powers assumed in
-section Power.
+checkout. It rebuilt both levels to GDS, ran sign-off on each level whole and
+ran the project's own checks on them, among them the reports across the lanes
+and the top with the routed lane in all eight places (``make top-reports``,
+called "top reports" below). Every own check passed, and the lane gave
+SIGNOFF PASS. The top's sign-off run had not ended when these notes were
+written, so the top's worst slack, power, DRC markers and mean clock arrivals
+at its registers are still those of release 1.0 and name its run. Every table
+names the run of each figure. A figure marked "estimate" rests on the SRAMs'
+typical-only timing view or on the SRAM powers assumed in section Power.
+
+Release 1.0 (commit ``0acf6d4``, run make-signoff-1) has the same RTL, ports,
+floorplan and port budgets. Release 1.1 changes the layout and the shift
+mode's hold checks. The scan chains are stitched by clock leaf, the hold
+repair is smaller, and cells with spare setup slack are moved from SLVT to
+LVT.
 
 
 Outline and floorplan
@@ -221,9 +225,9 @@ The statement of work allows a static drop of 3% on each rail for the block,
 from the M7 straps down to the cells. The levels' drops add, so the 3% is
 split 1.0% to the lane and 2.0% to the top, and none of it is left for the
 chip. The drop in the chip's grid down to the M7 straps is yours and
-comes on top of these figures. Measured, the two levels take at most 1.71%
+comes on top of these figures. Measured, the two levels take at most 1.72%
 together, so if you want the whole path from the bumps within 3%, the chip's
-grid may take up to 1.29% at the block.
+grid may take up to 1.28% at the block.
 
 .. list-table::
    :header-rows: 1
@@ -239,11 +243,11 @@ grid may take up to 1.29% at the block.
      - make-signoff-2
    * - Top
      - 2.0%
-     - 1.35% on VDD, 1.46% on VSS (estimate)
-     - make-signoff-1
+     - 1.36% on VDD, 1.47% on VSS (estimate)
+     - make-signoff-2
    * - Both levels
      - 3.0%
-     - 1.71% at most
+     - 1.72% at most
      -
 
 The drops were computed with the activity of the testbench's sustained
@@ -411,9 +415,12 @@ The budgets assume more of the link than its delay:
   block only guarantees that an output does not change before that arrival,
   so the wire after the pin must cover the hold time of your register.
 
-Every port path meets its budget. The worst slack over all of the top's
-paths, port paths included, is +57.4 ps of setup at SS and +10.5 ps of hold at
-FF (make-signoff-1, estimate).
+Every port path meets its budget. The worst slack over all of the top's paths,
+port paths included, is +57.4 ps of setup at SS and +10.5 ps of hold at FF
+(make-signoff-1, estimate). In release 1.1 a recovery stage after detailed
+routing moves cells from SLVT to LVT as long as every path keeps 10 ps of
+setup slack in both modes and at both corners, so the worst setup slack lies
+nearer that floor.
 
 Converter ports
 ---------------
@@ -625,8 +632,8 @@ Liberty view and no layout. Every figure that rests on them is an estimate:
 - setup and hold slack of the top (make-signoff-1) and of the flat design
   (top reports), since paths start and end at SRAM pins, which carry the
   doubled derate of the constraints
-- the top's static IR drop and power (make-signoff-1), which rest on the
-  assumed SRAM powers
+- the top's static IR drop (make-signoff-2) and power (make-signoff-1),
+  which rest on the assumed SRAM powers
 
 The figures of the lane alone and the converter margins involve no SRAM. The
 clock figures depend on the SRAMs only through the load of their clock pins,

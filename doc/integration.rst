@@ -16,11 +16,8 @@ the run of record, make-signoff-2, which ran ``make signoff`` on a clean
 checkout. It rebuilt both levels to GDS, ran sign-off on each level whole and
 ran the project's own checks on them, among them the reports across the lanes
 and the top with the routed lane in all eight places (``make top-reports``,
-called "top reports" below). Every own check passed, and the lane gave
-SIGNOFF PASS. The top's sign-off run had not ended when these notes were
-written, so the top's worst slack, power, DRC markers and mean clock arrivals
-at its registers are still those of release 1.0 and name its run. Every table
-names the run of each figure. A figure marked "estimate" rests on the SRAMs'
+called "top reports" below). Both levels gave SIGNOFF PASS under the release
+bars, and every own check passed. Every table names the run of each figure. A figure marked "estimate" rests on the SRAMs'
 typical-only timing view or on the SRAM powers assumed in section Power.
 
 Release 1.0 (commit ``0acf6d4``, run make-signoff-1) has the same RTL, ports,
@@ -275,7 +272,7 @@ sign-off configuration holds:
      - 2 mW
      - 2 mW
 
-The block's power in the workload run is 219.4 mW (make-signoff-1, estimate).
+The block's power in the workload run is 216.1 mW (make-signoff-2, estimate).
 
 
 Clocks
@@ -297,9 +294,9 @@ and balance your own logic against the block's insertion given here.
    * - ``core_clk``
      - Mean arrival at the top's registers, from which the chain and
        synthesis budgets count
-     - 393.5 ps
-     - 235.7 ps
-     - make-signoff-1
+     - 396.9 ps
+     - 237.6 ps
+     - make-signoff-2
    * - ``core_clk``
      - Mean arrival over all 70,563 core_clk flops, lanes included
      - 410.5 ps
@@ -317,9 +314,9 @@ and balance your own logic against the block's insertion given here.
      - make-signoff-2, top reports
    * - ``hclk``
      - Mean arrival at the top's registers, from which the AHB budgets count
-     - 403.0 ps
-     - 226.5 ps
-     - make-signoff-1
+     - 419.1 ps
+     - 235.6 ps
+     - make-signoff-2
    * - ``rxN_clk``
      - Latest arrival at a lane's converter flops, worst of the eight
        (limit 350 ps)
@@ -416,8 +413,8 @@ The budgets assume more of the link than its delay:
   so the wire after the pin must cover the hold time of your register.
 
 Every port path meets its budget. The worst slack over all of the top's paths,
-port paths included, is +57.4 ps of setup at SS and +10.5 ps of hold at FF
-(make-signoff-1, estimate). In release 1.1 a recovery stage after detailed
+port paths included, is +12.5 ps of setup at SS and +12.2 ps of hold at FF
+(make-signoff-2, estimate). In release 1.1 a recovery stage after detailed
 routing moves cells from SLVT to LVT as long as every path keeps 10 ps of
 setup slack in both modes and at both corners, so the worst setup slack lies
 nearer that floor.
@@ -629,10 +626,10 @@ Estimates
 The SRAMs are the kit's fakeram macros, with a LEF abstract and a typical-only
 Liberty view and no layout. Every figure that rests on them is an estimate:
 
-- setup and hold slack of the top (make-signoff-1) and of the flat design
+- setup and hold slack of the top (make-signoff-2) and of the flat design
   (top reports), since paths start and end at SRAM pins, which carry the
   doubled derate of the constraints
-- the top's static IR drop (make-signoff-2) and power (make-signoff-1),
+- the top's static IR drop and power (make-signoff-2),
   which rest on the assumed SRAM powers
 
 The figures of the lane alone and the converter margins involve no SRAM. The
@@ -665,8 +662,8 @@ Limitations and open items
   150 ps after ``rxN_clk`` at SS (top-route-4), and the lanes' paths between
   the two clocks were timed in shift only inside the lane, with both clocks
   at once.
-- DRC reports 122,752 markers in the 13 rules that the kit's stock blocks
-  break too (make-signoff-1), and 14,830 in 11 such rules in the lane
+- DRC reports 115,672 markers in the 14 rules that the kit's stock blocks
+  break too in the top, and 14,830 in 11 such rules in the lane
   (make-signoff-2). Your chip-level DRC will see them.
 - The block has no capture mode and no test patterns. Only the shift of its
   chains is constrained and checked.

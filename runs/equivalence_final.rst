@@ -147,8 +147,8 @@ stage's database failed the same way. The walk now stops at a shared net
 ========================= ======================= ============================
 Figure                    ``ulc_lane``            ``ulc_top``
 ========================= ======================= ============================
-Netlist                   commit ``c2b1034``,     commit ``c2b1034``,
-                          clean clone             clean clone
+Netlist                   run make-signoff-2,     run make-signoff-2,
+                          commit ``892652c``      commit ``892652c``
 Verdict                   equivalent (exit 0),    equivalent (exit 0),
                           complete                complete, an x of the
                                                   reference taken as any value

@@ -34,7 +34,34 @@ sign-off runs and the own checks. The sign-off runs carried the release bars:
 
    make signoff THREADS=8 SIGNOFF_JOBS=12 SIGNOFF_FLAGS=--release
 
-VERDICTS_PLACEHOLDER
+============ ============ ============ =====================================================================
+Level        Start (UTC)  End (UTC)    Verdict
+============ ============ ============ =====================================================================
+``ulc_lane`` 05:40:46     06:03:56     ``SIGNOFF PASS ulc_lane: 28 passed; not applicable: frozen, macros,
+                                       antenna, rebuilt, levels, faults``
+``ulc_top``  06:03:56     07:17:51     ``SIGNOFF PASS ulc_top: 30 passed; not applicable: frozen, antenna,
+                                       rebuilt, faults``
+============ ============ ============ =====================================================================
+
+Beside them, every own check of ``make signoff`` passed between 05:40:46 and
+05:59:19 UTC: the lane's reports, the top reports across the hierarchy with
+the 16 converter reports, both floorplan checks, the four-state check, both
+shift enable checks, the equivalence proofs of both routed netlists, and the
+scan shift of 2 and of 18 chains. The run ended at 07:17:51 with ``signoff:
+every step passed``. Both levels matched the renewed record (17 of 17 items
+each) and the outline goals.
+
+At a release only the design's own testbench counts for coverage and
+mutants. The lane then catches 27 of 30 mutants and 14 of 20 in control logic
+(90% and 70%, the control bar exactly), as at release 1.0, and covers 97.8%
+of its lines and 94.2% of its branches. The top catches 29 of 30 and 17 of
+20, and covers 99.0% and 98.5%. The top's DRC found 115,672 markers, all in
+the 14 rules that the kit's stock blocks break too.
+
+The renewed record and ``make signoff --release`` could not be one run:
+sign-off refuses ``--record`` beside ``--release`` and asks for the record in
+a run of its own. The release bars were therefore carried by the sign-off of
+``make signoff`` itself, not by separate ``--release`` runs after it.
 
 Against release 1.0
 -------------------
@@ -61,7 +88,7 @@ Wire length                         178,354 um       180,720 um       705,716 um
 Global-route overflow               --               --               54 tracks        26 tracks
 core_clk insertion, skew at SS      --               --               454.4, 61.5 ps   459.0, 58.6 ps
 Converter data delay spread, SS     2.1 ps           3.2 ps           1.1 ps           5.6 ps
-IR drop                             0.25%            0.25%            1.46%            IR_TOP_ROW
+IR drop                             0.25%            0.25%            1.46%            1.47%      
 =================================== ================ ================ ================ ================
 
 Every target of the release is met: at least 75% fewer hold buffers on scan

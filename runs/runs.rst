@@ -138,11 +138,13 @@ rc-1                both  routed, lane     +10.0  0       +12.5 36       0     -
 record-1.1          both  routed, record   +12.5  0       +9.8  26       0     53.3% of     release_1.1.rst
                           renewed, lane                                        50,647 um2
                           SIGNOFF PASS                                         placed
-make-signoff-2      both  routed, make     MS2_ROW
-                          signoff from a
-                          clean clone
+make-signoff-2      both  routed, make     +12.5  0       +9.8  26       0     53.3% of     release_1.1.rst
+                          signoff from a                                       50,647 um2
+                          clean clone                                          placed
                           with the release
-                          bars
+                          bars, SIGNOFF
+                          PASS at both
+                          levels
 =================== ===== ================ ====== ======= ===== ======== ===== ============ ================
 
 The RTL was frozen at commit ``384edf9``, after runs lane-signoff-3 and the

@@ -1022,7 +1022,7 @@ the top is the die's core less the lane footprints and the keep-out.
 .. image:: images/ulc_top.png
    :width: 100%
 
-The routed top of run make-signoff-1 (``make top-final-picture``), north up,
+The routed top of run make-signoff-2, release 1.1 (``make top-final-picture``), north up,
 without its supply nets. The
 keep-out is the dark square at the foot of the spine, under the two local-sum
 stores.

@@ -176,7 +176,8 @@ Later commits
 -------------
 
 The commits after ``892652c`` add run records, the README's and the
-integration notes' figures, and the figure text of the pending row
+integration notes' figures, the per-lane converter reports and the picture of
+the routed top from the same layout, and the figure text of the pending row
 ``top_global_route``. None changes the RTL, the constraints, the flow or the
 sign-off configuration.
 

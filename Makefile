@@ -432,5 +432,6 @@ clean-lane:
 	rm -rf $(LANE)
 
 -include flow/top/top.mk
+-include flow/top/eco.mk
 -include scripts/reports.mk
 -include flow/handoff.mk

@@ -98,13 +98,18 @@ $(TOP)/final.def $(TOP)/final.v $(TOP_SPEF) &: $(TOP)/stamps/final
 TOP_MACRO_LEFS := $(foreach sram,fakeram7_2048x39 fakeram_256x128 fakeram7_128x64,$(PLATFORM_DIR)/lef/$(sram).lef) $(TOP_LANE_LEF)
 top-gds: $(TOP)/final.gds
 $(TOP)/final.gds: $(TOP)/final.def $(LANE)/final.gds
-	@echo "layout: top GDS"
+	$(call stream_top_gds,$(TOP))
+
+# Stream the routed DEF of the top in a folder to its final.gds: $(call stream_top_gds,FOLDER)
+define stream_top_gds
+	@echo "layout: top GDS of $(1)"
 	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/KLayout/asap7.lyt \
-		--output $(TOP)/klayout.lyt --lef-files $(KIT_LEFS) $(TOP_MACRO_LEFS) --reference-dir $(TOP)
-	GDS_ALLOW_EMPTY='fakeram.*' klayout -zz -rd design_name=ulc_top -rd in_def=$(TOP)/final.def \
-		-rd in_files="$(KIT_GDS) $(LANE)/final.gds" -rd seal_file="" -rd out_file=$@ -rd tech_file=$(TOP)/klayout.lyt \
-		-rd layer_map="" -r $(FLOW_HOME)/util/def2stream.py > $(TOP)/gds.log 2>&1 || { tail -20 $(TOP)/gds.log; rm -f $@; false; }
-	@grep -E "ERROR|WARN" $(TOP)/gds.log || true
+		--output $(1)/klayout.lyt --lef-files $(KIT_LEFS) $(TOP_MACRO_LEFS) --reference-dir $(1)
+	GDS_ALLOW_EMPTY='fakeram.*' klayout -zz -rd design_name=ulc_top -rd in_def=$(1)/final.def \
+		-rd in_files="$(KIT_GDS) $(LANE)/final.gds" -rd seal_file="" -rd out_file=$(1)/final.gds -rd tech_file=$(1)/klayout.lyt \
+		-rd layer_map="" -r $(FLOW_HOME)/util/def2stream.py > $(1)/gds.log 2>&1 || { tail -20 $(1)/gds.log; rm -f $(1)/final.gds; false; }
+	@grep -E "ERROR|WARN" $(1)/gds.log || true
+endef
 
 # Hand-off views of the top: GDS, netlist, DEF and SPEF per corner; the SDC are the committed constraints
 top-handoff: top-final top-gds

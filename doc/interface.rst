@@ -416,6 +416,44 @@ block n+256, and the update is skipped or uses the newer records. The 8 us
 error delay of the statement of work lies inside this window.
 
 
+With no lane enabled
+--------------------
+
+After a core reset no lane is enabled, and the node then sends what its role
+bits give, with a zero local term. No lane is started, so no local sum or
+record is written, no tap changes and ``STATUS`` bits 20:12 stay 0.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 28 26 26
+
+   * - Role
+     - ``sum_out``
+     - ``syn_out``
+     - STICKY
+   * - Neither bit, the reset value
+     - Every sum_in burst received in sync, five cycles later and unchanged
+     - Nothing
+     - Bit 16 with the first forwarded burst, and bit 17 by the receiver
+       rules
+   * - ``last`` only, the chain end
+     - As without a role
+     - The synthesis of the forwarded sums, from the first flagged burst
+       after ``last`` takes effect
+     - As without a role, and bit 21 if the synthesis saturates
+   * - ``first``, with or without ``last``
+     - Nothing
+     - Nothing
+     - Bit 17 by the receiver rules, which still track sum_in
+
+In every role each err_in burst received in sync is on ``err_out`` five cycles
+later, and bits 7:0, 15:8, 19 and 20 stay clear, although every lane holds
+block 0 at each frame mark, overflows its buffer and goes down. A zero local
+term cannot saturate the chain sum. A chain whose first node has no lane
+enabled therefore carries no sums, and its chain end emits no ``syn_out``
+samples.
+
+
 Synthesis output
 ================
 
@@ -480,7 +518,7 @@ Register map
      - CTRL
      - RW
      - core
-     - 0x0000_FFD0
+     - 0x0000_00D0
      - Role, adaptation and lane enables
    * - 0x014
      - STATUS
@@ -562,12 +600,19 @@ CTRL
      - NLMS step size, mu = 2^-step
    * - 15:8
      - lane_en
-     - 0xFF
+     - 0x00
      - Bit k lets lane k take part
    * - 3, 31:16
      -
      - 0
      - Unused
+
+CTRL reads 0x0000_00D0 after a core reset, with no role and no lane enabled.
+Release 1.1 reset ``lane_en`` to 0xFF and CTRL read 0x0000_FFD0. Until software
+sets a lane's bit, that lane takes part in no sum, update or sticky event,
+although it still comes up at each frame mark for about 110 ns and ``STATUS``
+shows it. What the node sends meanwhile is in section With no lane enabled,
+and when a lane joins after its bit is set is in section Where requests meet.
 
 ``adapt_en`` and ``step`` are taken at the first word of each error burst and
 held for the whole burst. The bits of ``first`` and ``last`` read back as
@@ -629,7 +674,8 @@ in the same cycle as the clear, the bit stays set.
        and its ``lane_en`` bit was set
    * - 16
      - local sum missing
-     - A forwarded burst had a zero local term
+     - A forwarded burst had a zero local term. With no lane joined every
+       forwarded burst sets it
    * - 17
      - sum_in framing
      - The sum_in receiver left sync, realigned, or dropped a word while out
@@ -951,9 +997,11 @@ and output budgets of the 4 ns hclk period.
        one that was waiting when the reset came ends with OKAY or ERROR. ID
        and SCRATCH are served.
      - Core registers, taps and the synthesis hold their reset values, so the
-       node has no role until software sets one. Both receivers are out of
-       sync and both senders silent until a flagged block 0. The lanes join at
-       the next block 0 after a frame mark.
+       node has no role and no lane enabled until software sets them. Both
+       receivers are out of sync and both senders silent until a flagged
+       block 0. A lane joins at a block 0 after its ``lane_en`` bit is set, as
+       section Where requests meet gives. In release 1.1 every lane joined by
+       itself at the next block 0 after a frame mark.
    * - ``hresetn``
      - The slave ignores the bus and drives ``ahb_hreadyout`` high,
        ``ahb_hresp`` OKAY and ``ahb_hrdata`` 0. On the first three rising
@@ -968,7 +1016,8 @@ and output budgets of the 4 ns hclk period.
        are no longer valid. ``STATUS`` bit N is 0 and ``STICKY`` bit N is set
        if the lane is enabled. The other lanes, the chain and the bus are not
        affected.
-     - Lane N joins at the next block 0 after the first frame mark it takes.
+     - Lane N joins at the next block 0 after the first frame mark it takes,
+       if its ``lane_en`` bit is set.
 
 First cycle after a reset
 -------------------------
@@ -995,7 +1044,8 @@ First cycle after a reset
    * - ``core_rst_n``
      - A converter transfer
      - Not used. A frame mark that comes 40 ns or more after the release is
-       taken, and the lane joins at the next block 0.
+       taken, and the lane comes up. It joins at a block 0 once its
+       ``lane_en`` bit is set.
    * - ``hresetn``
      - An AHB transfer whose address phase falls on one of the first three
        rising edges of hclk after the release
@@ -1097,7 +1147,18 @@ results.
        change.
    * - A change of ``lane_en`` in mid-traffic
      - A cleared bit takes the lane out from the next block. A set bit lets
-       it join at the next block 0.
+       the lane join at the next block 0 that is started while it holds it.
+       Set while the lane is down, the lane joins at the block 0 after its
+       next mark. Set while the lane holds block 0 and the joined lanes have
+       not yet started it, the lane joins at once. Set after they have
+       started it, the lane overflows and goes down, which sets STICKY bit
+       8 + k, and bit k too if the bit took effect before the drop, and the
+       lane joins at the block 0 after the next mark. With no lane joined the
+       block 0 that the lane holds is started at once. A start 44 or more
+       cycles later than the scheduler's 7 overflows the buffer, and the lane
+       then goes down with the same bits and joins a frame later. A bit that
+       takes effect 150 ns or more after the lane's mark always finds the
+       lane down and sets no STICKY bit.
    * - A change of ``step`` or ``adapt_en`` during an error burst
      - Takes effect from the next burst.
    * - An AHB access during a core reset

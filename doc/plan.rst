@@ -291,6 +291,43 @@ of a lane whose ``lane_en`` bit is clear are not set. Clearing a ``lane_en`` bit
 takes the lane out from the next block, and setting it lets the lane join at
 the next block 0.
 
+Lane enables
+------------
+
+From release 1.2 ``lane_en`` resets to 0x00, so no lane takes part in a sum,
+an update or a sticky event after a core reset until software sets its bit. A
+lane whose converter tile is still training when the core reset ends therefore
+adds nothing to the chain. In release 1.1 it reset to 0xFF, and every lane
+joined by itself at the first block 0 after its frame mark.
+
+A lane whose bit is clear still comes up at every frame mark, and ``STATUS``
+shows it up. It holds block 0, which is complete about 40 cycles after the
+mark, is neither started nor waited for, and overflows its buffer about 75
+cycles later. It goes down about 110 ns after the mark and stays down until
+the next one. While no lane is enabled no block starts, so no local sum and no
+record is written, ``STATUS`` keeps the last started block (0 after a core
+reset), and no error updates a tap.
+
+Setting a bit lets the lane join at the next block 0 that is started while
+the lane holds it. The bit can come at four points:
+
+- While the lane is down. The lane joins at the block 0 after its next mark,
+  and no sticky bit is set. A bit that takes effect 150 ns or more after the
+  mark always finds the lane down.
+- While the lane holds block 0 and the scheduler still waits for the joined
+  lanes to be ready with it. The lane joins at once.
+- While the lane holds a block 0 that the joined lanes have already started.
+  The lane is not started, overflows and goes down, now with its sticky
+  overflow bit, and with its drop bit if the bit took effect before the drop.
+  It joins at the block 0 after the next mark.
+- While the lane holds block 0 and no lane is joined. The scheduler starts the
+  block at once, however long the lane has held it. A start more than 28
+  cycles after the scheduler's 7 lies outside the bound of section Elastic
+  buffer, and from 44 cycles after it the buffer overflows, and the lane goes
+  down as in the case above.
+
+A change of every bit in one CTRL write acts on all lanes in the same cycle.
+
 Chain and roles
 ===============
 
@@ -321,6 +358,22 @@ that begins after that point. A burst that is being sent always completes.
 A change of ``last`` takes effect at the first word of the next flagged burst
 on sum_out, or at once while the sum_out sender is out of sync. The synthesis
 then starts, or stops before that burst.
+
+While no lane is joined, as after a core reset until software sets
+``lane_en``, the node still follows its role:
+
+- Without ``first`` it forwards every sum_in burst received in sync with a
+  zero local term, so sum_out equals sum_in five cycles later, and each burst
+  sets the sticky bit "local sum missing". A zero local term cannot saturate
+  the sum.
+- With ``first`` it sends nothing, because no block starts, and a chain whose
+  first node has no lane enabled carries no sums at all.
+- With ``last`` and without ``first``, the chain end runs the synthesis on the
+  forwarded sums, which are the upstream sums alone. With both bits, as in a
+  one-node chain, ``syn_out`` stays silent.
+
+Every node forwards the error stream whatever its lanes, and no lane bit of
+STICKY rises while its ``lane_en`` bit is clear.
 
 Error dispatch and history
 ==========================
@@ -885,7 +938,9 @@ through.
    * - ``core_rst_n``
      - 3 core cycles
      - Every core_clk flop in the top and the lanes: scheduler, receivers and
-       senders, valid flops, taps, delay lines, core registers. The SRAM
+       senders, valid flops, taps, delay lines, core registers. ``lane_en``
+       returns to 0x00, so no lane joins until software sets it (section
+       Block scheduling). The SRAM
        contents stay, and the valid flops make them unused. Through a
        stretched copy it also resets the lanes' converter side, including
        the write side of every elastic buffer, and the hclk side of the
@@ -1621,6 +1676,20 @@ the 16 entries. Twelve samples take 12 x 4.3234 = 51.9 cycles to arrive, of
 which the 16-cycle read and the 7 cycles of the scheduler are already spent,
 which leaves 28.9 cycles. An RTL assertion checks that bound, and the buffer overflows
 only when all 16 entries are full.
+
+The assertion is not judged while a lane waits more than 35 cycles after
+``blk_ready``, as a lane whose ``lane_en`` bit is clear does. From release 1.2
+it is judged again only when ``blk_ready`` next rises with 12 or fewer
+entries. Release 1.1 judged it again from the first cycle with 12 or fewer,
+which after a late start is the cycle after it, while the backlog still grows
+during the filter's read. The check has no gates, so the lane's netlist is the
+same in both releases.
+
+The writer judges the buffer full from the read pointer after its
+synchronizer, so it counts about two entries more than the reader. A single
+start 44 or more cycles after the scheduler's 7 therefore overflows the
+buffer, although the arithmetic above, done for 17 samples on the read side,
+gives 50.
 
 
 

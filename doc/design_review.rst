@@ -11,7 +11,10 @@ the taller lanes and the re-packed spine, and its own review added R16 and
 R17. R18 to R22 come from a later reading of the plan that worked through
 stale data, lost words, scan and short resets. Every fix of R1 to R16 and R18
 to R22 is in the specification and plan, that of R17 is in the top's
-floorplan script, and those of R18 to R22 are in the RTL too.
+floorplan script, and those of R18 to R22 are in the RTL too. R23 and R24 are
+the changes of release 1.2, whose RTL and test changes are the patches in
+``eco/``. Their runs use the testbench with the test patch applied, on the RTL
+with the RTL patch applied.
 
 The last column names the testbench run (``test=NAME``) or the flow run that
 shows the fix holds, and says where it stands. "Run" means it has run and
@@ -365,3 +368,49 @@ the crossing bound, the IR-drop split and the port counts sound.
        the interface specification (section Where requests meet) now allows,
        and CTRL holds its reset value after each. Passes, with ERROR for
        resets in the first two cycles and OKAY for the later ones.
+   * - R23
+     - ``CTRL.lane_en`` resets to 0xFF (release 1.1). A lane whose converter
+       tile is still training when the core reset ends comes up at its first
+       frame mark and joins at the next block 0 by itself, so it adds its
+       samples to the chain before software has judged the tile ready. A core
+       reset in mid-traffic brings every lane back at the next mark in the
+       same way.
+     - major
+     - ``lane_en`` resets to 0x00 in the RTL (release 1.2), so CTRL reads
+       0x0000_00D0 after the core reset, and the specification (section Block
+       scheduling) and the interface specification give what follows: a
+       forwarding node passes sum_in with a zero local term and sets only
+       STICKY bit 16, no lane bit rises although every lane overflows at each
+       mark, a first node sends nothing, the chain end synthesizes the
+       upstream sums alone, and a lane joins at the block 0 after its bit is
+       set. The testbench enables its lanes by CTRL before the first mark,
+       and the reference model takes the same reset value.
+     - ``test=ctrl_reset`` (CTRL in the first hclk cycle after the core reset
+       and in the first access served, a forwarding node and the chain end
+       with no lane enabled), ``test=lane_join`` (a lane enabled while it is
+       down, and one while it holds a block 0 that the others have started)
+       and ``test=reset_traffic`` (a core reset in mid-traffic, frame 1
+       without lanes, the lanes enabled again and joined at block 512). Run,
+       all three pass, with the ten runs of the bench. On the RTL of release
+       1.1 each fails at its first read of CTRL, which returns 0x0000_FFD0
+       (run record "Release 1.2 tests"). The case of ``first`` with no lane
+       enabled is not run.
+   * - R24
+     - A single block start 34 to 49 cycles beyond the scheduler's 7 stops on
+       the elastic buffer's occupancy assertion at 13 entries, since the
+       assertion is judged again in the cycle after the late start while the
+       backlog still grows during the filter's read
+       (``lane_late_start_assertion``). Such a hold lies beyond what the top
+       may do, except for the block 0 of a lane enabled while it holds it
+       with no lane joined (R23).
+     - minor
+     - The assertion is judged again only when ``blk_ready`` rises with 12
+       or fewer entries (RTL, release 1.2, no gate changes), as the
+       specification gives in section Elastic buffer.
+     - Lane testbench runs ``hold=28``, ``29`` and ``34`` pass, and
+       ``never_start`` passes. ``hold=36`` and ``40`` still stop on the
+       assertion, at 13 entries in the block after the late one, whose
+       ``blk_ready`` rose with 7. ``hold=45`` and ``49`` overflow the buffer
+       and the lane goes down, since the buffer overflows from a hold of 44,
+       not 50. ``hold=50`` with ``+expect_overflow`` passes. Failing for 36
+       to 43, listed in ``signoff/pending`` (``lane_late_start_assertion``).

@@ -494,7 +494,8 @@ the interface specification is:
    after ``core_rst_n`` rises.
 #. Write CTRL with the node's role bits, ``adapt_en``, the step and
    ``lane_en``. While no lane is joined, a change of ``first`` takes effect at
-   once.
+   once. From release 1.2 no lane joins without this write (section Lane
+   enables after a core reset).
 #. Release the ``rxN_rst_n`` of the running converters, and let the converters
    send their frame mark. A lane joins at the next block 0 after its mark.
 
@@ -620,6 +621,66 @@ step field is stable from 1 to 16 nodes, and a short chain adapts faster with
 a larger step, as the specification and plan shows in section Model studies.
 
 
+Lane enables after a core reset
+===============================
+
+From release 1.2 ``CTRL.lane_en`` resets to 0x00, and CTRL reads 0x0000_00D0
+after a core reset. In release 1.1 it reset to 0xFF (CTRL 0x0000_FFD0), and
+every lane joined by itself at the first block 0 after its frame mark, even one
+whose converter tile was still training. No port, timing or layout figure
+changes with it.
+
+Boot software must therefore write CTRL after every core reset, at power-up
+and after a core reset in mid-traffic alike. One write sets the role bits,
+``adapt_en``, the step and the ``lane_en`` bit of every lane whose converter
+tile is ready. Core registers are served from 40 ns after ``core_rst_n``
+rises. Make the write before the tiles send their first frame mark where you
+can, because a lane joins at a block 0:
+
+- A bit set while its lane is down makes the lane join at the block 0 after
+  its next frame mark, about 8.3 us later at most. A lane is down for all of a
+  frame except about 110 ns after each mark, and a bit that takes effect 150 ns
+  or more after the mark always finds it down.
+- A bit that takes effect in the first 150 ns after a mark, while the lane
+  holds block 0, can make the lane overflow its elastic buffer and go down.
+  It then sets STICKY bit 8 + k and often bit k, and the lane joins one frame
+  later. With no lane joined, the block 0 is started late instead, and the
+  lane joins at once unless the start comes too late. A start 36 to 43
+  cycles late also stops the lane's occupancy assertion in an RTL
+  simulation, although no gate is involved (review row R24).
+
+You cannot see the frame mark from the bus, so after you enable lanes in
+mid-traffic, wait one frame, clear STICKY bits 15:0 and check ``STATUS``:
+a lane that is up then has joined. The errors of update blocks from before the
+join that come back after it find no records, so STICKY bit 20 ("update
+skipped") also rises once the lane has joined, for up to the error delay.
+Clear it once that delay has passed.
+
+Until a lane of a node is enabled, the chain sees the following from it:
+
+- A node without ``first``, which is also the reset value, passes every sum_in
+  burst received in sync to ``sum_out`` unchanged, five cycles later, and sets
+  STICKY bit 16 (local sum missing).
+- A node with ``first`` sends nothing on ``sum_out``, so a chain carries no
+  sums until its first node has a lane joined.
+- The chain end (``last`` without ``first``) runs the synthesis on the
+  upstream sums alone. A one-node chain sends nothing on ``sum_out`` or
+  ``syn_out``.
+- Every node forwards the error stream, and no tap changes.
+- No lane sets a STICKY bit, although every lane still comes up at each frame
+  mark and shows in ``STATUS`` for about 110 ns, holds block 0, overflows and
+  goes down.
+
+A node whose converter tile is still training when the core reset ends keeps
+that lane's bit clear, and the node runs with the other lanes. The lane adds
+zero, its taps keep their values, and it sets no STICKY bit, whether or not
+the tile sends frame marks or any clock yet. When the tile is ready, set the
+bit with the other fields unchanged. The lane joins at the block 0 after its
+next mark with its delay line filled from that mark, as after any rejoin.
+The interface specification gives each case in section Where requests meet,
+and the specification and plan derives it in section Block scheduling.
+
+
 Estimates
 =========
 
@@ -670,7 +731,11 @@ Limitations and open items
 - The design is about 50% over its planned size of 224,000 cells at TAPS 3,
   the nearest legal setting (run taps-3), so the outline is larger than first
   planned.
-- The testbench lacks the directed test of review row R16, five mutants
+- The directed test of review row R16 is the lane testbench's runs
+  ``hold=28`` and ``hold=29``, one block start held to the bound of the fix
+  and one cycle beyond it, with ``never_start``. A single hold of 33 cycles or
+  more stops on the occupancy assertion in release 1.1, and from 44 the
+  buffer overflows, so no such hold is a run (review row R24). Five mutants
   survive with written reasons, and the residual corner of review row R18 is
   not covered.
 - ``ahb_haddr[1:0]`` and ``ahb_htrans[0]`` are not read, since the slave

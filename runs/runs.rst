@@ -145,6 +145,12 @@ make-signoff-2      both  routed, make     +12.5  0       +9.8  26       0     5
                           bars, SIGNOFF
                           PASS at both
                           levels
+eco-tests           both  RTL with the     --     --      --    --       --    --           eco_tests.rst
+                          release 1.2
+                          patches, 13 top
+                          runs pass, lane
+                          holds 36 to 49
+                          fail
 =================== ===== ================ ====== ======= ===== ======== ===== ============ ================
 
 The RTL was frozen at commit ``384edf9``, after runs lane-signoff-3 and the

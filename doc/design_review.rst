@@ -396,13 +396,14 @@ the crossing bound, the IR-drop split and the port counts sound.
        (run record "Release 1.2 tests"). The case of ``first`` with no lane
        enabled is not run.
    * - R24
-     - A single block start 34 to 49 cycles beyond the scheduler's 7 stops on
-       the elastic buffer's occupancy assertion at 13 entries, since the
-       assertion is judged again in the cycle after the late start while the
-       backlog still grows during the filter's read
-       (``lane_late_start_assertion``). Such a hold lies beyond what the top
-       may do, except for the block 0 of a lane enabled while it holds it
-       with no lane joined (R23).
+     - A single block start 33 to 43 cycles beyond the scheduler's 7 stops on
+       the elastic buffer's occupancy assertion at 13 entries, although the
+       buffer does not overflow, since the assertion is judged again in the
+       cycle after the late start while the backlog still grows during the
+       filter's read (``lane_late_start_assertion``, which gives 34 to 49 and
+       an overflow from 50). Such a hold lies beyond what the top may do,
+       except for the block 0 of a lane enabled while it holds it with no
+       lane joined (R23).
      - minor
      - The assertion is judged again only when ``blk_ready`` rises with 12
        or fewer entries (RTL, release 1.2, no gate changes), as the

@@ -3,6 +3,7 @@
 include tools/tools.mk
 -include tools/sim.mk
 -include tools/checks.mk
+include tools/eco.mk
 .DEFAULT_GOAL := ci
 
 LANE := build/ulc_lane
@@ -434,3 +435,4 @@ clean-lane:
 -include flow/top/top.mk
 -include scripts/reports.mk
 -include flow/handoff.mk
+include eco/eco.mk

@@ -16,9 +16,12 @@ GROUP_RE = re.compile(r"\b(pin|bus|ff|latch|statetable)\s*\(([^)]*)\)\s*\{")
 DIRECTION_RE = re.compile(r"\bdirection\s*:\s*\"?(\w+)\"?")
 FUNCTION_RE = re.compile(r"\bfunction\s*:\s*\"([^\"]*)\"")
 
-# Random states of every register, macro output and input, as bits of one integer
-WIDTH = 512
+# Random states of every register, macro output and input, as bits of one integer. Half of the states are even, and
+# a quarter each have one bit in eight set or clear, so that decoders of many bits are reached.
+WIDTH = 8192
 MASK = (1 << WIDTH) - 1
+HALF = (1 << WIDTH // 2) - 1
+QUARTER = ((1 << WIDTH // 4) - 1) << WIDTH // 2
 
 
 def clean(name):
@@ -33,8 +36,13 @@ def register_name(instance):
 
 def random_state(key):
     """The same random bits for a source of the same name in both netlists"""
-    digest = b"".join(hashlib.sha256(f"{key}#{block}".encode()).digest() for block in range(WIDTH // 256))
-    return int.from_bytes(digest, "little") & MASK
+    words = []
+    for draw in range(3):
+        digest = b"".join(hashlib.sha256(f"{key}#{draw}#{block}".encode()).digest() for block in range(WIDTH // 256))
+        words.append(int.from_bytes(digest, "little") & MASK)
+    sparse = words[0] & words[1] & words[2]
+    dense = words[0] | words[1] | words[2]
+    return (words[0] & HALF) | (sparse & QUARTER) | (dense & MASK & ~(HALF | QUARTER))
 
 
 def block_end(text, start):
@@ -141,9 +149,6 @@ class Netlist:
             kind, instance, body = match.group(1), clean(match.group(2)), match.group(3)
             if kind in ("module", "input", "output", "wire"):
                 continue
-            if kind not in library.outputs:
-                sys.exit(f"eco_synth_changes: {path}: cell {kind} of {instance} is in no Liberty file")
-            self.cells[instance] = kind
             pins = {}
             for pin in PIN_RE.finditer(body):
                 name, connection = pin.group(1), pin.group(2).strip()
@@ -153,6 +158,13 @@ class Netlist:
                         pins[f"{name}[{index}]"] = bit
                 elif connection:
                     pins[name] = clean(connection)
+
+            # Taps, end caps and fill connect nothing, and need no Liberty view
+            if kind not in library.outputs:
+                if not pins:
+                    continue
+                sys.exit(f"eco_synth_changes: {path}: cell {kind} of {instance} is in no Liberty file")
+            self.cells[instance] = kind
             self.pins[instance] = pins
             for pin, net in pins.items():
                 if pin.split("[")[0] in library.outputs[kind]:

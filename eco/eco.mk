@@ -110,8 +110,8 @@ ECO_BENCH_TESTS := $(shell python3 -c "import json, re, sys; \
 	names = [re.fullmatch(r'\+test=(\w+)', arg) for arg in args]; \
 	print(' '.join(name.group(1) if name else '!' + arg.replace(' ', '_') for name in names))")
 ECO_LANE_HOLDS := 28 29 34 36 40 45 49
-ECO_OVERFLOW_PLUSARGS ?= +hold=50
-ECO_OVERFLOW_SAYS ?= overflowed|went down
+ECO_OVERFLOW_PLUSARGS ?= +hold=50 +expect_overflow
+ECO_OVERFLOW_SAYS ?= the elastic buffer overflowed, block 16 held 50 cycles|the lane went down
 ECO_OVERFLOW_ENDS ?= BENCH PASS
 ECO_SIM := $(ECO)/sim
 ECO_SIM_RUNS := $(addprefix bench_,$(filter-out !%,$(ECO_BENCH_TESTS)) $(ECO_NEW_TESTS)) $(addprefix lane_hold_,$(ECO_LANE_HOLDS)) \
@@ -146,13 +146,15 @@ $(ECO_SIM)/lane_hold_%.pass: $(ECO_SIM)/lane_tb.f
 $(ECO_SIM)/lane_never_start.pass: $(ECO_SIM)/lane_tb.f
 	@$(call eco_sim_run,lane +never_start,lane_tb,+never_start,lane_never_start)
 
-# The overflow run passes only when it ends as ECO_OVERFLOW_ENDS says and prints every line of ECO_OVERFLOW_SAYS, so
-# the simulator's exit code is judged through the last line
+# The overflow run passes only when the simulator exits with 0, the run prints every line of ECO_OVERFLOW_SAYS, and
+# its last line is ECO_OVERFLOW_ENDS
 $(ECO_SIM)/lane_overflow.pass: $(ECO_SIM)/lane_tb.f
 	@rm -f $@
 	@echo "eco-sim: lane $(ECO_OVERFLOW_PLUSARGS), which must overflow, start $$(date -u +%T)"
-	@$(call eco_simulate,lane_tb,$(ECO_SIM)/lane_tb.f,$(ECO_OVERFLOW_PLUSARGS),$(ECO_SIM)/lane_overflow.log); \
+	@$(call eco_simulate,lane_tb,$(ECO_SIM)/lane_tb.f,$(ECO_OVERFLOW_PLUSARGS),$(ECO_SIM)/lane_overflow.log); status=$$?; \
 		log=$(ECO_SIM)/lane_overflow.log; missing=""; \
+		why="$(call eco_sim_why,$(ECO_SIM)/lane_overflow.log)"; \
+		if [ $$status -ne 0 ]; then echo "eco-sim: lane $(ECO_OVERFLOW_PLUSARGS) FAILED: exit status $$status, $$why"; exit 1; fi; \
 		IFS='|'; for text in $$(echo "$(ECO_OVERFLOW_SAYS)"); do grep -qF -- "$$text" $$log || missing="$$missing '$$text'"; done; \
 		if [ -n "$$missing" ]; then echo "eco-sim: lane $(ECO_OVERFLOW_PLUSARGS) FAILED: never printed$$missing"; exit 1; fi; \
 		if ! tail -n 1 $$log | grep -qxF "$(ECO_OVERFLOW_ENDS)"; then \

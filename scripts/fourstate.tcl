@@ -1,12 +1,12 @@
 #!/usr/bin/env tclsh
 # Four-state reset check
 
-set usage "usage: fourstate.tcl --work DIR --simulate COMMAND \[--seed N\] \[--drop-reset FILE:REGISTER\]
-COMMAND holds %FILES% (an argument file), %TOP% (the bench) and %SEED%."
+set usage "usage: fourstate.tcl --work DIR --simulate COMMAND \[--seed N\] \[--drop-reset FILE:REGISTER\] \[--rtl DIR\]
+COMMAND holds %FILES% (an argument file), %TOP% (the bench) and %SEED%. DIR defaults to the checkout's rtl folder."
 
-set options [dict create --seed 1 --drop-reset ""]
+set options [dict create --seed 1 --drop-reset "" --rtl ""]
 foreach {name value} $argv {
-    if {$name ni {--work --simulate --seed --drop-reset}} {
+    if {$name ni {--work --simulate --seed --drop-reset --rtl}} {
         puts stderr $usage
         exit 2
     }
@@ -45,10 +45,12 @@ set here [file dirname [file dirname [file normalize [info script]]]]
 set work [file normalize [dict get $options --work]]
 file mkdir $work
 
-# Collect the RTL, packages first, and the bench's SRAM and clock gate models
+# Collect the RTL, packages first, and the bench's SRAM and clock gate models. An ECO's patched copy of the RTL
+# can stand in for the checkout's own.
+set rtl [expr {[dict get $options --rtl] eq "" ? "$here/rtl" : [file normalize [dict get $options --rtl]]}]
 set packages {}
 set modules {}
-foreach path [lsort [glob -nocomplain $here/rtl/*.sv]] {
+foreach path [lsort [glob -nocomplain $rtl/*.sv]] {
     if {[regexp -line {^\s*package\s} [read_text $path]]} {
         lappend packages $path
     } else {
@@ -57,7 +59,7 @@ foreach path [lsort [glob -nocomplain $here/rtl/*.sv]] {
 }
 set models [lsort [glob -nocomplain $here/tb/models/*.sv]]
 if {![llength $modules] || ![llength $models]} {
-    fail "no RTL in $here/rtl or no models in $here/tb/models"
+    fail "no RTL in $rtl or no models in $here/tb/models"
 }
 
 # Take one register's reset out of a copy of its file, for the check's own test

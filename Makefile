@@ -17,6 +17,20 @@ LANE_FLOW := flow/lane/settings.tcl $(sort $(wildcard flow/common/*.tcl))
 LANE_LIB := $(LANE)/abstract/ulc_lane_SS.lib
 TAPS_RANGE := 3 4 5 6
 
+# The routed top that the own checks judge: release 1.1's layout in $(TOP) by default, or an ECO'd copy of it such as
+# build/ulc_top_eco, which keeps the floorplan, the scan chain list and the lane of $(TOP) and $(LANE). Its proof reads
+# the RTL folder and the synthesis stages named below, for an ECO its patched RTL and the synthesis of that.
+TOP_SHIPPED ?= $(TOP)
+TOP_SHIPPED_RTL ?= rtl
+TOP_SHIPPED_STAGES ?= $(TOP)/synth/stages
+SHIPPED_RTL := $(sort $(wildcard $(TOP_SHIPPED_RTL)/*.sv))
+
+# Keep the simulator checks of an ECO'd top and its RTL beside its reports, apart from the release's
+ifneq ($(TOP_SHIPPED),$(TOP))
+SCAN_TOP_WORK := $(TOP_SHIPPED)/reports/scan
+FOURSTATE_WORK := $(TOP_SHIPPED)/reports/fourstate
+endif
+
 # Rewrite a stamp only when the content of its inputs changes, so that stages redo on content, not dates
 # The candidate file carries the shell's process number, since the own checks and the sign-off runs of make signoff
 # judge the same stamps at once
@@ -172,7 +186,7 @@ signoff-lane: $(LANE)/final.gds $(LANE)/synth/synth.v
 # earlier one fails, and the target fails at the end if any did.
 OWN_STEPS := lane-reports top-reports check-floorplan check-floorplan-top check-fourstate check-shift-enable check-shift-enable-top eq-final \
 	"check-scan-lane SCAN_LANE_NETLIST=$(LANE)/final.v" \
-	"check-scan-top SCAN_TOP_NETLIST=$(TOP)/final.v SCAN_LANE_NETLIST=$(LANE)/final.v"
+	"check-scan-top SCAN_TOP_NETLIST=$(TOP_SHIPPED)/final.v SCAN_LANE_NETLIST=$(LANE)/final.v"
 .PHONY: signoff signoff-levels signoff-own
 signoff:
 	@echo "signoff: start $$(date -u '+%F %T') UTC, commit $$(git rev-parse --short HEAD), THREADS=$(THREADS), SIGNOFF_JOBS=$(SIGNOFF_JOBS)"
@@ -265,13 +279,13 @@ check-shift-enable-fault: $(LANE)/final.def $(LANE_SHIFT_SDC) scripts/shift_enab
 # The same on the routed top, with the SRAMs' and the lane's views
 SRAM_NAMES := fakeram7_2048x39 fakeram_256x128 fakeram7_128x64
 .PHONY: check-shift-enable-top
-check-shift-enable-top: $(TOP)/final.def constraints/ulc_top_shift.sdc scripts/shift_enable.tcl
-	@mkdir -p $(TOP)/reports
+check-shift-enable-top: $(TOP_SHIPPED)/final.def constraints/ulc_top_shift.sdc scripts/shift_enable.tcl
+	@mkdir -p $(TOP_SHIPPED)/reports
 	@CHECK_LEFS="$(foreach sram,$(SRAM_NAMES),$(PLATFORM_DIR)/lef/$(sram).lef) $(TOP_LANE_LEF)" \
 		CHECK_LIBS="$(foreach sram,$(SRAM_NAMES),$(PLATFORM_DIR)/lib/NLDM/$(sram).lib) $(TOP_LANE_ABSTRACT)/ulc_lane_FF.lib" \
-		CHECK_DEF=$(TOP)/final.def CHECK_SDC=constraints/ulc_top_shift.sdc openroad -no_splash -exit scripts/shift_enable.tcl \
-		> $(TOP)/reports/shift_enable.log 2>&1; status=$$?; \
-		grep "^shift_enable" $(TOP)/reports/shift_enable.log; test $$status -eq 0 && grep -qx "shift_enable: PASS" $(TOP)/reports/shift_enable.log
+		CHECK_DEF=$(TOP_SHIPPED)/final.def CHECK_SDC=constraints/ulc_top_shift.sdc openroad -no_splash -exit scripts/shift_enable.tcl \
+		> $(TOP_SHIPPED)/reports/shift_enable.log 2>&1; status=$$?; \
+		grep "^shift_enable" $(TOP_SHIPPED)/reports/shift_enable.log; test $$status -eq 0 && grep -qx "shift_enable: PASS" $(TOP_SHIPPED)/reports/shift_enable.log
 
 # Count the hold buffers of a routed level by class, from each buffer's worst hold path in both modes at SS and FF
 HOLD_CLASSES_LANE := $(LANE)/reports/hold_classes.txt
@@ -326,9 +340,11 @@ early-top: $(TOP)/synth/synth.v $(LANE)/abstract/ulc_lane.lef $(foreach corner,S
 check-floorplan: $(LANE)/place.odb
 	python3 scripts/check_floorplan.py --level lane --settings flow/lane/settings.tcl $(LANE)/place.def
 
-# Hold the placed top to its targets too; its layout rules come from the top's own make include
-check-floorplan-top: $(TOP)/place.odb
-	python3 scripts/check_floorplan.py --level top --settings flow/top/settings.tcl --lef $(LANE)/abstract/ulc_lane.lef $(TOP)/place.def
+# Hold the placed top to its targets too; its layout rules come from the top's own make include. An ECO'd top has
+# no placed DEF of its own, so its routed DEF is held instead.
+TOP_PLACED := $(if $(filter $(TOP),$(TOP_SHIPPED)),$(TOP)/place,$(TOP_SHIPPED)/final)
+check-floorplan-top: $(if $(filter $(TOP),$(TOP_SHIPPED)),$(TOP)/place.odb,$(TOP_SHIPPED)/final.def)
+	python3 scripts/check_floorplan.py --level top --settings flow/top/settings.tcl --lef $(LANE)/abstract/ulc_lane.lef $(TOP_PLACED).def
 
 # Show the floorplan check failing on a copy of the placed lane with one pin moved to the wrong edge
 check-floorplan-fault: $(LANE)/place.odb
@@ -357,7 +373,11 @@ $(LANE)/eq/pass: $(LANE)/place.odb $(LANE)/eq/job.yaml
 drop_scan_out = sed -E -e '/^    scan_out,$$/d' -e 's/^ output (\[[0-9]+:0\] )scan_out;$$/ wire \1scan_out;/' $(1) > $(2) \
 	&& ! grep -qE "^ output .*scan_out;" $(2)
 
-$(LANE)/eq_final/in $(TOP)/eq_final/in $(LANE)/eq_fault/in $(TOP)/eq_fault/in:
+# The shipped top's proofs are kept in its own folder
+TOP_EQ := $(TOP_SHIPPED)/eq_final
+TOP_EQ_FAULT := $(TOP_SHIPPED)/eq_fault
+
+$(LANE)/eq_final/in $(TOP_EQ)/in $(LANE)/eq_fault/in $(TOP_EQ_FAULT)/in:
 	mkdir -p $@
 
 # Prove both routed netlists equal to the RTL, scan_en held low
@@ -383,33 +403,33 @@ $(LANE)/eq_final/pass: $(LANE)/final.v $(RTL) $(LANE)/eq_final/job.yaml
 # port buffers to the lanes. The top's reference holds x where the RTL reads past the end of an array, and the netlist
 # gives a value there, so such an x may take any value; a proof that holds it to every value ends with no answer.
 TOP_EQ_CLOCKS := core_clk hclk $(foreach lane,0 1 2 3 4 5 6 7,rx$(lane)_clk)
-eq-top-final: $(TOP)/eq_final/pass
-$(TOP)/eq_final/job.yaml: tools/tools.mk $(LANE_LIB) | $(TOP)/eq_final/in
-	$(file > $@,$(call equivalence_job,$(TOP)/eq_final,ulc_top,$(TOP_EQ_CLOCKS),$(EQ_SRAM_LIBS) $(realpath $(LANE_LIB)),$(EQ_X_ANY)))
-$(TOP)/eq_final/pass: $(TOP)/final.v $(LANE_LIB) $(RTL) $(TOP)/eq_final/job.yaml
+eq-top-final: $(TOP_EQ)/pass
+$(TOP_EQ)/job.yaml: tools/tools.mk $(LANE_LIB) | $(TOP_EQ)/in
+	$(file > $@,$(call equivalence_job,$(TOP_EQ),ulc_top,$(TOP_EQ_CLOCKS),$(EQ_SRAM_LIBS) $(realpath $(LANE_LIB)),$(EQ_X_ANY)))
+$(TOP_EQ)/pass: $(TOP_SHIPPED)/final.v $(LANE_LIB) $(SHIPPED_RTL) $(TOP_EQ)/job.yaml
 	@echo "equivalence: routed ulc_top against its RTL, start $$(date -u +%T)"
-	rm -rf $(TOP)/eq_final/in/* $@
-	$(call equivalence_reference,$(TOP)/eq_final/in,ulc_top,$(EQ_SRAM_LIBS) $(LANE_LIB))
-	cp -r $(TOP)/synth/stages $(TOP)/eq_final/in/
-	$(call drop_scan_out,$(TOP)/final.v,$(TOP)/eq_final/in/netlist.v)
-	$(call equivalence,$(TOP)/eq_final)
-	@tail -1 $(TOP)/eq_final/equivalence.log
+	rm -rf $(TOP_EQ)/in/* $@
+	$(call equivalence_reference,$(TOP_EQ)/in,ulc_top,$(EQ_SRAM_LIBS) $(LANE_LIB),$(TOP_SHIPPED_RTL))
+	cp -r $(TOP_SHIPPED_STAGES) $(TOP_EQ)/in/
+	$(call drop_scan_out,$(TOP_SHIPPED)/final.v,$(TOP_EQ)/in/netlist.v)
+	$(call equivalence,$(TOP_EQ))
+	@tail -1 $(TOP_EQ)/equivalence.log
 	@echo "equivalence: routed ulc_top passed, end $$(date -u +%T)"
 	@touch $@
 
 # Show both proofs failing on their own inputs with one buffer made an inverter: the lane's sub_valid output, and the
 # top's blk_start pin of lane 0
-eq-final-fault: $(LANE)/eq_final/pass $(TOP)/eq_final/pass | $(LANE)/eq_fault/in $(TOP)/eq_fault/in
-	rm -rf $(LANE)/eq_fault/in/* $(TOP)/eq_fault/in/*
+eq-final-fault: $(LANE)/eq_final/pass $(TOP_EQ)/pass | $(LANE)/eq_fault/in $(TOP_EQ_FAULT)/in
+	rm -rf $(LANE)/eq_fault/in/* $(TOP_EQ_FAULT)/in/*
 	cp $(LANE)/eq_final/job.yaml $(LANE)/eq_fault/
 	cp -r $(LANE)/eq_final/in/ref.v $(LANE)/eq_final/in/ref.v.boxes $(LANE)/eq_final/in/stages $(LANE)/eq_fault/in/
 	python3 scripts/netlist_fault.py --port sub_valid $(LANE)/eq_final/in/netlist.v $(LANE)/eq_fault/in/netlist.v
 	$(call equivalence_fault,$(LANE)/eq_fault)
 	@echo "eq-final-fault: the lane's copy failed as it must, $$(date -u +%T)"
-	cp $(TOP)/eq_final/job.yaml $(TOP)/eq_fault/
-	cp -r $(TOP)/eq_final/in/ref.v $(TOP)/eq_final/in/ref.v.boxes $(TOP)/eq_final/in/stages $(TOP)/eq_fault/in/
-	python3 scripts/netlist_fault.py --pin u_lane0/blk_start $(TOP)/eq_final/in/netlist.v $(TOP)/eq_fault/in/netlist.v
-	$(call equivalence_fault,$(TOP)/eq_fault)
+	cp $(TOP_EQ)/job.yaml $(TOP_EQ_FAULT)/
+	cp -r $(TOP_EQ)/in/ref.v $(TOP_EQ)/in/ref.v.boxes $(TOP_EQ)/in/stages $(TOP_EQ_FAULT)/in/
+	python3 scripts/netlist_fault.py --pin u_lane0/blk_start $(TOP_EQ)/in/netlist.v $(TOP_EQ_FAULT)/in/netlist.v
+	$(call equivalence_fault,$(TOP_EQ_FAULT))
 	@echo "eq-final-fault: the top's copy failed as it must, $$(date -u +%T)"
 
 # Count cells at each accepted TAPS: both levels synthesized, and the lane placed

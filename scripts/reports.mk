@@ -2,18 +2,24 @@
 
 .PHONY: top-reports top-reports-fault
 
-# Report on the routed top by default. TOP_STAGE=place (or cts, global_route) reports on that stage's DEF instead,
-# with a netlist written from it and its wires estimated from the placement.
+# Report on the routed top that ships by default, $(TOP_SHIPPED), with its reports in its own folder.
+# TOP_STAGE=place (or cts, global_route) reports on that stage's DEF in $(TOP) instead, with a netlist
+# written from it and its wires estimated from the placement.
 TOP_STAGE ?= final
-TOP_REPORTS := $(TOP)/reports/$(TOP_STAGE)
+TOP_REPORTS := $(TOP_SHIPPED)/reports/$(TOP_STAGE)
 TOP_REPORT_LANE_LEF ?= $(or $(TOP_LANE_LEF),$(LANE)/abstract/ulc_lane.lef)
 REPORT_THREADS ?= 4
-$(TOP)/reports/%: THREADS = $(REPORT_THREADS)
+$(TOP_SHIPPED)/reports/%: THREADS = $(REPORT_THREADS)
 
 ifeq ($(TOP_STAGE),final)
-TOP_REPORT_NETLIST := $(TOP)/final.v
-top_report_spef = $(TOP)/final_$(1).spef
+TOP_REPORT_NETLIST := $(TOP_SHIPPED)/final.v
+TOP_REPORT_DEF := $(TOP_SHIPPED)/final.def
+top_report_spef = $(TOP_SHIPPED)/final_$(1).spef
 else
+ifneq ($(TOP_SHIPPED),$(TOP))
+$(error TOP_STAGE=$(TOP_STAGE) reports on a stage of $(TOP), not of $(TOP_SHIPPED))
+endif
+TOP_REPORT_DEF := $(TOP)/$(TOP_STAGE).def
 TOP_REPORT_NETLIST := $(TOP_REPORTS)/netlist.v
 top_report_spef = $(TOP_REPORTS)/estimate.spef
 $(TOP_REPORTS)/netlist.v $(TOP_REPORTS)/estimate.spef &: $(TOP)/$(TOP_STAGE).def $(TOP_REPORT_LANE_LEF) scripts/top_estimate.tcl
@@ -63,9 +69,9 @@ $(TOP_REPORTS)/core_clock_%.txt: $(call top_report_spef,%) $(LANE)/final_%.spef 
 $(call converter_reports,$(TOP_REPORTS),%): $(call top_report_spef,%) $(LANE)/final_%.spef scripts/top_converter.tcl \
 	$(TOP_TIMING_INPUTS)
 	@$(call keep_converter_reports,$(call top_timing_report,converter,$*,$(call top_report_spef,$*),$(TOP_REPORTS)/converter_$*.txt.log),$(TOP_REPORTS),$*)
-$(TOP_REPORTS)/layout.txt: $(TOP)/$(TOP_STAGE).def $(TOP)/floorplan.def $(LANE)/final.def $(LANE)/floorplan.def \
+$(TOP_REPORTS)/layout.txt: $(TOP_REPORT_DEF) $(TOP)/floorplan.def $(LANE)/final.def $(LANE)/floorplan.def \
 	$(TOP_REPORT_LANE_LEF) scripts/top_layout.tcl
-	$(call keep_top_report,$(call top_layout_report,$(TOP)/$(TOP_STAGE).def,$@.log))
+	$(call keep_top_report,$(call top_layout_report,$(TOP_REPORT_DEF),$@.log))
 
 # Earliest arrival at the lanes' core_clk inputs against each lane's mean clock arrival, by port group, which the
 # lane's least input delays must stay under
@@ -101,12 +107,12 @@ expect_converter_failure = @! ( $(call keep_converter_reports,$(1),$(2),$(3)) ) 
 
 top-reports-fault: THREADS = $(REPORT_THREADS)
 top-reports-fault: $(foreach corner,SS FF,$(call top_report_spef,$(corner)) $(LANE)/final_$(corner).spef) $(TOP_TIMING_INPUTS) \
-	$(TOP)/$(TOP_STAGE).def scripts/top_converter.tcl scripts/lane_spef_fault.tcl
-	$(call expect_top_failure,$(call top_timing_report,timing,SS,$(TOP)/missing.spef,$(TOP_FAULTS)/timing_missing.log),$(TOP_FAULTS)/timing_missing.log,missing input)
-	$(call expect_top_failure,$(call top_timing_report,core_clock,SS,$(TOP)/missing.spef,$(TOP_FAULTS)/core_clock_missing.log),$(TOP_FAULTS)/core_clock_missing.log,missing input)
-	$(call expect_converter_failure,$(call top_timing_report,converter,SS,$(TOP)/missing.spef,$(TOP_FAULTS)/converter_missing/converter_SS.txt.log),$(TOP_FAULTS)/converter_missing,SS,^top_converter: missing input)
-	$(call expect_converter_failure,$(call top_timing_report,converter,FF,$(TOP)/missing.spef,$(TOP_FAULTS)/converter_missing/converter_FF.txt.log),$(TOP_FAULTS)/converter_missing,FF,^top_converter: missing input)
-	$(call expect_top_failure,$(call top_layout_report,$(TOP)/missing.def,$(TOP_FAULTS)/layout_missing.log),$(TOP_FAULTS)/layout_missing.log,missing input)
+	$(TOP_REPORT_DEF) scripts/top_converter.tcl scripts/lane_spef_fault.tcl
+	$(call expect_top_failure,$(call top_timing_report,timing,SS,$(TOP_SHIPPED)/missing.spef,$(TOP_FAULTS)/timing_missing.log),$(TOP_FAULTS)/timing_missing.log,missing input)
+	$(call expect_top_failure,$(call top_timing_report,core_clock,SS,$(TOP_SHIPPED)/missing.spef,$(TOP_FAULTS)/core_clock_missing.log),$(TOP_FAULTS)/core_clock_missing.log,missing input)
+	$(call expect_converter_failure,$(call top_timing_report,converter,SS,$(TOP_SHIPPED)/missing.spef,$(TOP_FAULTS)/converter_missing/converter_SS.txt.log),$(TOP_FAULTS)/converter_missing,SS,^top_converter: missing input)
+	$(call expect_converter_failure,$(call top_timing_report,converter,FF,$(TOP_SHIPPED)/missing.spef,$(TOP_FAULTS)/converter_missing/converter_FF.txt.log),$(TOP_FAULTS)/converter_missing,FF,^top_converter: missing input)
+	$(call expect_top_failure,$(call top_layout_report,$(TOP_SHIPPED)/missing.def,$(TOP_FAULTS)/layout_missing.log),$(TOP_FAULTS)/layout_missing.log,missing input)
 	$(call spef_fault,timing,u_lane7:blk_start,1000)
 	$(call expect_top_failure,$(call top_timing_report,timing,SS,$(TOP_FAULTS)/timing.spef,$(TOP_FAULTS)/timing.log),$(TOP_FAULTS)/timing.log,FAIL u_lane7 setup)
 	$(call spef_fault,core_clock,u_lane2:core_clk,100)
@@ -115,5 +121,5 @@ top-reports-fault: $(foreach corner,SS FF,$(call top_report_spef,$(corner)) $(LA
 	$(call expect_converter_failure,$(call top_timing_report,converter,SS,$(call converter_fault_spef,SS),$(TOP_FAULTS)/converter_spef/converter_SS.txt.log),$(TOP_FAULTS)/converter_spef,SS,^top_converter_lane$$lane: FAIL data delay spread)
 	@$(call converter_spef_fault,FF)
 	$(call expect_converter_failure,$(call top_timing_report,converter,FF,$(call converter_fault_spef,FF),$(TOP_FAULTS)/converter_spef/converter_FF.txt.log),$(TOP_FAULTS)/converter_spef,FF,^top_converter_lane$$lane: FAIL data delay spread)
-	sed -E '/^COMPONENTS/,/^END COMPONENTS/s/_ASAP7_75t_L /_ASAP7_75t_SL /' $(TOP)/$(TOP_STAGE).def > $(TOP_FAULTS)/layout.def
+	sed -E '/^COMPONENTS/,/^END COMPONENTS/s/_ASAP7_75t_L /_ASAP7_75t_SL /' $(TOP_REPORT_DEF) > $(TOP_FAULTS)/layout.def
 	$(call expect_top_failure,$(call top_layout_report,$(TOP_FAULTS)/layout.def,$(TOP_FAULTS)/layout.log),$(TOP_FAULTS)/layout.log,FAIL SLVT share of cells$(comma) top)

@@ -44,9 +44,11 @@ report_json: report.json
 endef
 
 # Write a level's reference without its scan outputs, which the RTL ties low and the stitched netlist drives from the
-# chains, with macros and partitions read from their timing views as boxes: $(call equivalence_reference,OUT,TOP[,LIBS])
+# chains, with macros and partitions read from their timing views as boxes, from rtl or another RTL folder such as an
+# ECO's patched copy: $(call equivalence_reference,OUT,TOP[,LIBS,RTL_FOLDER])
 equivalence_reference = gatesyn ref --top $(2) $(foreach lib,$(EQ_LIBS) $(3),--lib $(lib)) --remove-port scan_out \
-	--findings $(1)/ref.findings -o $(1)/ref.v $(sort $(wildcard rtl/*.sv)) > $(1)/ref.log 2>&1 || { tail -20 $(1)/ref.log; false; }
+	--findings $(1)/ref.findings -o $(1)/ref.v $(sort $(wildcard $(or $(4),rtl)/*.sv)) > $(1)/ref.log 2>&1 \
+	|| { tail -20 $(1)/ref.log; false; }
 equivalence = cd $(realpath $(1)) && eqcheck --config job.yaml > equivalence.log 2>&1 \
 	|| { tail -30 equivalence.log; false; }
 

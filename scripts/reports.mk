@@ -29,11 +29,12 @@ $(TOP_REPORTS)/netlist.v $(TOP_REPORTS)/estimate.spef &: $(TOP)/$(TOP_STAGE).def
 	@grep "^top_" $(TOP_REPORTS)/estimate.log
 endif
 
-# Flat sessions: the top's netlist and SPEF with the lane's netlist and SPEF in every copy, one corner a session.
-# $(call top_timing_report,SCRIPT,CORNER,TOP_SPEF,LOG)
+# Flat sessions: the top's netlist and SPEF with the lane's netlist and SPEF of the same corner in every copy, one
+# corner and one mode a session, the functional mode unless MODE is shift.
+# $(call top_timing_report,SCRIPT,CORNER,TOP_SPEF,LOG[,MODE])
 top_timing_report = REPORT_TOP_NETLIST=$(TOP_REPORT_NETLIST) REPORT_TOP_SPEF=$(3) REPORT_LANE_NETLIST=$(LANE)/final.v \
-	REPORT_LANE_SPEF=$(LANE)/final_$(2).spef REPORT_SDC=constraints/ulc_top_func.sdc REPORT_CORNER=$(2) \
-	$(call layout,scripts/top_$(1).tcl,$(4))
+	REPORT_LANE_SPEF=$(LANE)/final_$(2).spef REPORT_SDC=constraints/ulc_top_$(or $(5),func).sdc REPORT_CORNER=$(2) \
+	REPORT_MODE=$(or $(5),func) $(call layout,scripts/top_$(1).tcl,$(4))
 # $(call top_layout_report,TOP_DEF,LOG)
 top_layout_report = REPORT_TOP_DEF=$(1) REPORT_TOP_FLOORPLAN_DEF=$(TOP)/floorplan.def REPORT_LANE_DEF=$(LANE)/final.def \
 	REPORT_LANE_FLOORPLAN_DEF=$(LANE)/floorplan.def REPORT_LANE_LEF=$(TOP_REPORT_LANE_LEF) \
@@ -61,9 +62,19 @@ TOP_TIMING_INPUTS := $(TOP_REPORT_NETLIST) $(LANE)/final.v constraints/ulc_top_f
 TOP_REPORT_FILES := $(foreach corner,SS FF,$(foreach report,timing core_clock,$(TOP_REPORTS)/$(report)_$(corner).txt) \
 	$(call converter_reports,$(TOP_REPORTS),$(corner))) $(TOP_REPORTS)/layout.txt
 
+# Flat timing in both modes at every corner: timing_CORNER.txt in the functional mode, timing_shift_CORNER.txt in shift
+TIMING_CORNERS := SS TT FF
+TOP_TIMING_FILES := $(foreach corner,$(TIMING_CORNERS),$(TOP_REPORTS)/timing_$(corner).txt $(TOP_REPORTS)/timing_shift_$(corner).txt)
+TOP_REPORT_FILES += $(TOP_REPORTS)/timing_TT.txt $(foreach corner,$(TIMING_CORNERS),$(TOP_REPORTS)/timing_shift_$(corner).txt)
+
 top-reports: $(TOP_REPORT_FILES)
+.PHONY: top-timing
+top-timing: $(TOP_TIMING_FILES)
 $(TOP_REPORTS)/timing_%.txt: $(call top_report_spef,%) $(LANE)/final_%.spef scripts/top_timing.tcl $(TOP_TIMING_INPUTS)
 	$(call keep_top_report,$(call top_timing_report,timing,$*,$(call top_report_spef,$*),$@.log))
+$(TOP_REPORTS)/timing_shift_%.txt: $(call top_report_spef,%) $(LANE)/final_%.spef scripts/top_timing.tcl $(TOP_TIMING_INPUTS) \
+	constraints/ulc_top_shift.sdc
+	$(call keep_top_report,$(call top_timing_report,timing,$*,$(call top_report_spef,$*),$@.log,shift))
 $(TOP_REPORTS)/core_clock_%.txt: $(call top_report_spef,%) $(LANE)/final_%.spef scripts/top_core_clock.tcl $(TOP_TIMING_INPUTS)
 	$(call keep_top_report,$(call top_timing_report,core_clock,$*,$(call top_report_spef,$*),$@.log))
 $(call converter_reports,$(TOP_REPORTS),%): $(call top_report_spef,%) $(LANE)/final_%.spef scripts/top_converter.tcl \
@@ -84,7 +95,7 @@ $(TOP_REPORTS)/lane_inputs_%.txt: $(call top_report_spef,%) $(LANE)/final_%.spef
 # u_lane7's blk_start with far more capacitance on the top's wire, and every cell of the top made SLVT
 TOP_FAULTS := $(TOP_REPORTS)/faults
 expect_top_failure = @mkdir -p $(TOP_FAULTS); { $(1); } > /dev/null; status=$$?; grep "^top_" $(2); \
-	test $$status -ne 0 && grep -q "$(3)" $(2) && echo "top-reports-fault: $(notdir $(basename $(2))) failed as it must"
+	test $$status -ne 0 && grep -q "$(3)" $(2) && echo "$@: $(notdir $(basename $(2))) failed as it must"
 spef_fault = tclsh scripts/lane_spef_fault.tcl $(call top_report_spef,SS) $(TOP_FAULTS)/$(1).spef "$(2)" $(3)
 
 # Give one converter input of every lane a thousand times its capacitance, another input in each lane, so that all
@@ -123,3 +134,26 @@ top-reports-fault: $(foreach corner,SS FF,$(call top_report_spef,$(corner)) $(LA
 	$(call expect_converter_failure,$(call top_timing_report,converter,FF,$(call converter_fault_spef,FF),$(TOP_FAULTS)/converter_spef/converter_FF.txt.log),$(TOP_FAULTS)/converter_spef,FF,^top_converter_lane$$lane: FAIL data delay spread)
 	sed -E '/^COMPONENTS/,/^END COMPONENTS/s/_ASAP7_75t_L /_ASAP7_75t_SL /' $(TOP_REPORT_DEF) > $(TOP_FAULTS)/layout.def
 	$(call expect_top_failure,$(call top_layout_report,$(TOP_FAULTS)/layout.def,$(TOP_FAULTS)/layout.log),$(TOP_FAULTS)/layout.log,FAIL SLVT share of cells$(comma) top)
+
+# Show the flat timing of each mode and corner failing on a missing input and on a bad one. The functional mode gets
+# u_lane7's blk_start with a thousand times the capacitance on the top's wire, which breaks setup into the lane. Shift
+# gets the top's leaf net into u_lane2/core_clk with a thousand times its capacitance, which clocks the lane late and
+# breaks hold on the paths into it, since at the shift mode's 10 ns period no wire breaks setup. A factor of 100 added
+# only 12 ps to that short net at SS.
+# $(call expect_timing_failure,MODE,CORNER,TOP_SPEF,NAME,PATTERN)
+expect_timing_failure = $(call expect_top_failure,$(call top_timing_report,timing,$(2),$(3),$(TOP_FAULTS)/$(4).log,$(1)),$(TOP_FAULTS)/$(4).log,$(5))
+timing_fault_spef = $(TOP_FAULTS)/timing_$(1)_$(2).spef
+TIMING_FAULTS := $(foreach mode,func shift,$(foreach corner,$(TIMING_CORNERS),timing-fault-$(mode)-$(corner)))
+.PHONY: top-timing-fault
+top-timing-fault: $(TIMING_FAULTS)
+timing-fault-func-% timing-fault-shift-%: THREADS = $(REPORT_THREADS)
+timing-fault-func-%: $(call top_report_spef,%) $(LANE)/final_%.spef scripts/top_timing.tcl $(TOP_TIMING_INPUTS) \
+	scripts/lane_spef_fault.tcl
+	$(call expect_timing_failure,func,$*,$(TOP_SHIPPED)/missing.spef,timing_func_$*_missing,missing input)
+	tclsh scripts/lane_spef_fault.tcl $(call top_report_spef,$*) $(call timing_fault_spef,func,$*) "u_lane7:blk_start" 1000
+	$(call expect_timing_failure,func,$*,$(call timing_fault_spef,func,$*),timing_func_$*,FAIL u_lane7 setup)
+timing-fault-shift-%: $(call top_report_spef,%) $(LANE)/final_%.spef scripts/top_timing.tcl $(TOP_TIMING_INPUTS) \
+	constraints/ulc_top_shift.sdc scripts/lane_spef_fault.tcl
+	$(call expect_timing_failure,shift,$*,$(TOP_SHIPPED)/missing.spef,timing_shift_$*_missing,missing input)
+	tclsh scripts/lane_spef_fault.tcl $(call top_report_spef,$*) $(call timing_fault_spef,shift,$*) "u_lane2:core_clk" 1000
+	$(call expect_timing_failure,shift,$*,$(call timing_fault_spef,shift,$*),timing_shift_$*,FAIL u_lane2 hold)

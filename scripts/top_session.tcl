@@ -29,7 +29,7 @@ set lanes {0 1 2 3 4 5 6 7}
 
 # Check the inputs
 set inputs {REPORT_TOP_NETLIST REPORT_TOP_SPEF REPORT_LANE_NETLIST REPORT_LANE_SPEF REPORT_SDC}
-foreach name [concat $inputs REPORT_CORNER] {
+foreach name [concat $inputs REPORT_CORNER REPORT_MODE] {
     if {![info exists ::env($name)] || $::env($name) eq ""} {
         report_fail "missing input: $name is not set"
     }
@@ -40,8 +40,12 @@ foreach name $inputs {
     }
 }
 set report_corner $::env(REPORT_CORNER)
-if {$report_corner ni {SS FF}} {
-    report_fail "REPORT_CORNER is $report_corner, not SS or FF"
+if {$report_corner ni {SS TT FF}} {
+    report_fail "REPORT_CORNER is $report_corner, not SS, TT or FF"
+}
+set report_mode $::env(REPORT_MODE)
+if {$report_mode ni {func shift}} {
+    report_fail "REPORT_MODE is $report_mode, not func or shift"
 }
 puts "$report_name: $::env(REPORT_TOP_NETLIST) with $::env(REPORT_TOP_SPEF) at $report_corner"
 puts "$report_name: lanes $::env(REPORT_LANE_NETLIST) with $::env(REPORT_LANE_SPEF) in each copy"
@@ -84,15 +88,40 @@ set ::clock_tree_built 1
 read_sdc $::env(REPORT_SDC)
 set_propagated_clock [all_clocks]
 
-# Bound the lanes' own crossings between core_clk and their converter clocks, as the lane's constraints do. The top's
-# constraints see each lane as a timing view and leave the crossings inside it unbounded.
-set core_period [get_property [get_clocks core_clk] period]
-foreach lane $lanes {
-    set converter [get_clocks rx${lane}_clk]
-    set_max_delay $core_period -ignore_clock_latency -from $converter -to [get_clocks core_clk]
-    set_false_path -hold -from $converter -to [get_clocks core_clk]
-    set_max_delay $core_period -ignore_clock_latency -from [get_clocks core_clk] -to $converter
-    set_false_path -hold -from [get_clocks core_clk] -to $converter
+# Check that the constraints are the mode's: core_clk in the functional mode, scan_clk on every clock port in shift
+set mode_clock [dict get {func core_clk shift scan_clk} $report_mode]
+if {![llength [get_clocks -quiet $mode_clock]]} {
+    report_fail "$::env(REPORT_SDC) defines no clock $mode_clock, so it is not the constraints of the $report_mode mode"
+}
+
+if {$report_mode eq "func"} {
+    # Bound the lanes' own crossings between core_clk and their converter clocks, as the lane's constraints do. The
+    # top's constraints see each lane as a timing view and leave the crossings inside it unbounded.
+    set core_period [get_property [get_clocks core_clk] period]
+    foreach lane $lanes {
+        set converter [get_clocks rx${lane}_clk]
+        set_max_delay $core_period -ignore_clock_latency -from $converter -to [get_clocks core_clk]
+        set_false_path -hold -from $converter -to [get_clocks core_clk]
+        set_max_delay $core_period -ignore_clock_latency -from [get_clocks core_clk] -to $converter
+        set_false_path -hold -from [get_clocks core_clk] -to $converter
+    }
+} else {
+    # Leave the paths from each lane's elastic buffer write side into the lane's D pins out of the hold checks, as the
+    # lane's shift constraints do. In shift SE is 1 at every scan flop, so those D pins are not selected, and the top's
+    # shift constraints see each lane as a timing view.
+    set lane_data_pins {}
+    foreach pin [get_pins -of_objects [all_registers -edge_triggered] -filter "name == D"] {
+        if {[regexp {^u_lane(\d)/} [get_full_name $pin] -> lane]} {
+            dict lappend lane_data_pins $lane $pin
+        }
+    }
+    foreach lane $lanes {
+        set write_side [get_cells -quiet [lmap name {g_entry* wr_gray* overflow_toggle*} { string cat u_lane$lane/u_ebuf. $name }]]
+        if {![llength $write_side] || ![dict exists $lane_data_pins $lane]} {
+            report_fail "u_lane$lane has no elastic buffer write side or no flop D pins for the shift exception"
+        }
+        set_false_path -hold -from $write_side -to [dict get $lane_data_pins $lane]
+    }
 }
 
 # Fail where a driver with loads has no parasitics, since the netlists and the SPEF then disagree; tie cells are constant

@@ -2,6 +2,7 @@
 
 set report_name top_timing
 source [file join [file dirname [info script]] top_session.tcl]
+puts "$report_name: $report_mode mode, constraints $::env(REPORT_SDC)"
 
 # Worst path of a search: {slack start end}, or an empty list where nothing is constrained
 proc worst_path {args} {

@@ -92,7 +92,9 @@ $(TOP_REPORTS)/lane_inputs_%.txt: $(call top_report_spef,%) $(LANE)/final_%.spef
 	$(call keep_top_report,$(call top_timing_report,lane_inputs,$*,$(call top_report_spef,$*),$@.log))
 
 # Show each report failing on a missing input and on a bad one: a converter input of every lane, u_lane2's core_clk and
-# u_lane7's blk_start with far more capacitance on the top's wire, and every cell of the top made SLVT
+# u_lane7's blk_start with far more capacitance on the top's wire, and every cell of the top made SLVT. On release
+# 1.1's layout the top's leaf net into u_lane2/core_clk is short, and a hundred times its capacitance moved the lane
+# by 12 ps only, so it gets a thousand times.
 TOP_FAULTS := $(TOP_REPORTS)/faults
 expect_top_failure = @mkdir -p $(TOP_FAULTS); { $(1); } > /dev/null; status=$$?; grep "^top_" $(2); \
 	test $$status -ne 0 && grep -q "$(3)" $(2) && echo "$@: $(notdir $(basename $(2))) failed as it must"
@@ -126,7 +128,7 @@ top-reports-fault: $(foreach corner,SS FF,$(call top_report_spef,$(corner)) $(LA
 	$(call expect_top_failure,$(call top_layout_report,$(TOP_SHIPPED)/missing.def,$(TOP_FAULTS)/layout_missing.log),$(TOP_FAULTS)/layout_missing.log,missing input)
 	$(call spef_fault,timing,u_lane7:blk_start,1000)
 	$(call expect_top_failure,$(call top_timing_report,timing,SS,$(TOP_FAULTS)/timing.spef,$(TOP_FAULTS)/timing.log),$(TOP_FAULTS)/timing.log,FAIL u_lane7 setup)
-	$(call spef_fault,core_clock,u_lane2:core_clk,100)
+	$(call spef_fault,core_clock,u_lane2:core_clk,1000)
 	$(call expect_top_failure,$(call top_timing_report,core_clock,SS,$(TOP_FAULTS)/core_clock.spef,$(TOP_FAULTS)/core_clock.log),$(TOP_FAULTS)/core_clock.log,FAIL core_clk skew)
 	@$(call converter_spef_fault,SS)
 	$(call expect_converter_failure,$(call top_timing_report,converter,SS,$(call converter_fault_spef,SS),$(TOP_FAULTS)/converter_spef/converter_SS.txt.log),$(TOP_FAULTS)/converter_spef,SS,^top_converter_lane$$lane: FAIL data delay spread)

@@ -145,6 +145,13 @@ make-signoff-2      both  routed, make     +12.5  0       +9.8  26       0     5
                           bars, SIGNOFF
                           PASS at both
                           levels
+flat-timing-1       both  routed, flat     +10.0  --      -0.8  --       --    --           flat_timing.rst
+                          timing of both
+                          modes at SS,
+                          TT and FF
+                          (flat figures,
+                          shift hold
+                          fails at FF)
 =================== ===== ================ ====== ======= ===== ======== ===== ============ ================
 
 The RTL was frozen at commit ``384edf9``, after runs lane-signoff-3 and the

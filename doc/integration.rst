@@ -657,11 +657,17 @@ Limitations and open items
   (make-signoff-2). Detailed routing ends with no violation.
 - The top's IR drop assumes the supply at every M7 strap, not the chip's bumps
   and grid.
-- The shift mode and the TT corner were not timed flat across the lanes and
-  the top. In shift the top delivers ``core_clk`` to the lanes' pins about
-  150 ps after ``rxN_clk`` at SS (top-route-4), and the lanes' paths between
-  the two clocks were timed in shift only inside the lane, with both clocks
-  at once.
+- Release 1.1's layout was timed flat across the lanes and the top in both
+  modes at SS, TT and FF (run flat-timing-1, ``make top-reports``). In shift
+  at FF, hold misses by 0.8 ps from ``rx7_rst_n`` to the first stage of lane
+  7's reset synchronizer into ``core_clk``, because lane 7 has the latest core
+  tree, and the same path of lane 6 holds by 2.0 ps. Every other figure is at
+  or above 0. In shift the top delivers ``core_clk`` to the lanes' pins about
+  150 ps after ``rxN_clk`` at SS (top-route-4). The flat runs time the lanes'
+  paths between the two clocks with the top's trees. In lanes 0 and 7 no
+  path from a converter-clock flop into a core-clock flop carries a hold
+  check in shift, since those paths start at the elastic buffer's write side,
+  which the shift constraints leave out of the hold checks at D pins.
 - DRC reports 115,672 markers in the 14 rules that the kit's stock blocks
   break too in the top, and 14,830 in 11 such rules in the lane
   (make-signoff-2). Your chip-level DRC will see them.

@@ -167,10 +167,10 @@ check-scan-top           PASS, 18 chains, flush and pattern              10 s
 check-fourstate          PASS on the patched RTL, where ``CTRL.lane_en`` 0.4 s
                          resets to 0
 check-fourstate-fault    failed as it must on the patched RTL            0.4 s
-eq-top-final             equivalent to ``rtl``; NOT-EQUIVALENT to the    15 s,
-                         patched RTL, as it must be, since the stand-in  1 min 7 s
-                         keeps the old reset value (first difference at
-                         ``u_lane4.blk_skip``)
+eq-top-final             equivalent to ``rtl``; not equivalent to the    15 s,
+                         patched RTL (exit 1), as it must be, since the  1 min 7 s
+                         stand-in keeps the old reset value (first
+                         difference at ``u_lane4.blk_skip``)
 ======================== =============================================== =========
 
 The proof against the patched RTL used the release's synthesis stages as

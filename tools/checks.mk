@@ -44,7 +44,7 @@ check-scan-top:
 		--work $(SCAN_TOP_WORK) --simulate "$(SCAN_SIMULATE)"
 
 check-scan-top-fault:
-	@mkdir -p $(dir $(SCAN_TOP_WORK))
+	@mkdir -p $(patsubst %/,%,$(dir $(SCAN_TOP_WORK)))
 	tclsh scripts/scan_shift.tcl --level top --netlist $(SCAN_TOP_NETLIST) --chains $(SCAN_TOP_CHAINS) \
 		--lane-netlist $(SCAN_LANE_NETLIST) --lane-chains $(SCAN_LANE_CHAINS) \
 		--work $(SCAN_TOP_WORK)_fault --swap $(SCAN_FAULT_SWAP) --simulate "$(SCAN_SIMULATE)" \

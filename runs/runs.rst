@@ -151,6 +151,13 @@ eco-tests           both  RTL with the     --     --      --    --       --    -
                           runs pass, lane
                           holds 36 to 49
                           fail
+flat-timing-1       both  routed, flat     +10.0  --      -0.8  --       --    --           flat_timing.rst
+                          timing of both
+                          modes at SS,
+                          TT and FF
+                          (flat figures,
+                          shift hold
+                          fails at FF)
 =================== ===== ================ ====== ======= ===== ======== ===== ============ ================
 
 The RTL was frozen at commit ``384edf9``, after runs lane-signoff-3 and the

@@ -158,6 +158,51 @@ class Netlist:
             stack.pop()
         return self.values[net]
 
+    def support(self, net):
+        """Boundary keys of the cone that drives a net"""
+        keys, seen, stack = set(), set(), [net]
+        while stack:
+            current = stack.pop()
+            if current in seen:
+                continue
+            seen.add(current)
+            key = self.boundary(current)
+            if key is not None:
+                keys.add(key)
+                continue
+            name, pin = self.driver[current]
+            master, connections = self.cells[name]
+            stack.extend(connections[n] for n in self.library.functions[(master, pin)][0])
+        return keys
+
+    def evaluate(self, net, assignment, mask):
+        """Bits of a net with its boundary keys set by an assignment, without the random states' cache"""
+        values = {}
+        stack = [net]
+        while stack:
+            top = stack[-1]
+            if top in values:
+                stack.pop()
+                continue
+            key = self.boundary(top)
+            if key is not None:
+                if key.startswith("constant "):
+                    values[top] = mask if key.endswith("1") else 0
+                else:
+                    values[top] = assignment[key]
+                stack.pop()
+                continue
+            name, pin = self.driver[top]
+            master, connections = self.cells[name]
+            names, function = self.library.functions[(master, pin)]
+            waiting = [connections[n] for n in names if connections[n] not in values]
+            if waiting:
+                stack.extend(waiting)
+                continue
+            values[top] = function(*(values[connections[n]] for n in names)) & mask
+            stack.pop()
+        return values[net]
+
     def cone(self, net, cells):
         """Combinational cells of the cone that drives a net"""
         stack = [net]
@@ -173,7 +218,34 @@ class Netlist:
             stack.extend(n for p, n in connections.items() if p not in self.library.outputs[master])
 
 
+def proved_equal(first, first_net, second, second_net, held):
+    """Whether two nets compute the same function over every value of their inputs, held ports aside"""
+    first_keys, second_keys = first.support(first_net) - set(held), second.support(second_net) - set(held)
+    if first_keys != second_keys:
+        return False
+    keys = sorted(first_keys)
+    if len(keys) > PROOF_INPUTS:
+        return False
+    size = 1 << len(keys)
+    mask = (1 << size) - 1
+    assignment = {key: mask if value else 0 for key, value in held.items()}
+    for index, key in enumerate(keys):
+        # Rows of the truth table where input index is 1: runs of 2**index ones after as many zeros
+        run = 1 << index
+        pattern, width = ((1 << run) - 1) << run, 2 * run
+        while width < size:
+            pattern |= pattern << width
+            width *= 2
+        assignment[key] = pattern
+    return first.evaluate(first_net, assignment, mask) == second.evaluate(second_net, assignment, mask)
+
+
 WIDTH = 8192
+# Random states in thirds: bits even, sparse (one in 16) and dense (15 in 16), so that rare terms are set too
+THIRDS = [((1 << (WIDTH // 3)) - 1) << (index * (WIDTH // 3)) for index in range(2)]
+THIRDS.append(((1 << WIDTH) - 1) ^ THIRDS[0] ^ THIRDS[1])
+# Inputs up to which a net of the routed design is proved equal to a cone's net over every value before it is read
+PROOF_INPUTS = 20
 # Bits of either value that a net must show before another net with the same bits may stand for it
 LEAST_ONES = 64
 MASK = (1 << WIDTH) - 1
@@ -225,7 +297,10 @@ def main():
         if key.startswith("undriven "):
             sys.exit(f"eco_cones: FAIL a cone reads an undriven net, {key}")
         if key not in bits:
-            bits[key] = generator.getrandbits(WIDTH)
+            even = generator.getrandbits(WIDTH)
+            sparse = even & generator.getrandbits(WIDTH) & generator.getrandbits(WIDTH) & generator.getrandbits(WIDTH)
+            dense = even | generator.getrandbits(WIDTH) | generator.getrandbits(WIDTH) | generator.getrandbits(WIDTH)
+            bits[key] = (even & THIRDS[0]) | (sparse & THIRDS[1]) | (dense & THIRDS[2])
         return bits[key]
 
     changed = []
@@ -277,10 +352,16 @@ def main():
         value = new.value(net, stimulus)
         key = new.boundary(net)
         if (reliable(value) or key is not None) and value in by_bits:
-            references[net] = "routed " + " ".join(by_bits[value])
-            continue
+            proved = [candidate for candidate in by_bits[value] if proved_equal(new, net, routed, candidate, held)]
+            refuted = len(by_bits[value]) - len(proved)
+            if refuted:
+                print(f"eco_cones: {refuted} of {len(by_bits[value])} routed nets with the random bits of {net} "
+                      f"not proved equal to it")
+            if proved:
+                references[net] = "routed " + " ".join(proved)
+                continue
         if key is not None:
-            sys.exit(f"eco_cones: FAIL the routed design carries no copy of {key}")
+            sys.exit(f"eco_cones: FAIL the routed design carries no proved copy of {key}")
         references[net] = "new " + net
         cell = new.driver[net][0]
         cells.append(cell)

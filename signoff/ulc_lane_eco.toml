@@ -5,10 +5,11 @@ design = "designs/ulc_lane_eco.json"
 # The patch changes only an assertion, so the patched synthesis equals release 1.1's and the layout stays release 1.1's
 [files]
 synth = "build/eco/ulc_lane/synth/synth.v"
-def = "build/ulc_lane/final.def"
+def = "build/ulc_lane_eco/final.def"
 gds = "build/ulc_lane/final.gds"
 
-# Nothing of release 1.1's routed lane may change: cells, wiring, trees, pins and every layer
+# Nothing of release 1.1's routed lane may change: cells, wiring, trees, pins and every layer. The ECO stage writes the
+# lane's DEF again from release 1.1's routed database, and the GDS is release 1.1's.
 [frozen]
 start = "build/ulc_lane/final.def"
 keep = ["ports", "netlist", "clock_tree", "placement", "base_layers", "pins", "pin_order", "outline"]

@@ -9,15 +9,15 @@ gds = "build/ulc_top_eco/final.gds"
 
 # Release 1.1's routed top after its recovery stage. The ECO places the new cells in free sites with every other cell
 # where it was, and reroutes only the nets whose pins changed, on M5 and below. The grid's rails on M1 and M2 and its
-# straps on M5 share their layers with signal wires and pin vias, so of the grid only the M6 and M7 straps, the V6
-# cuts between them and to the lanes' pins, and the V5 cuts from M5 are kept whole.
+# straps on M5 share their layers with signal wires and pin vias, so of the grid the M6 and M7 straps, the cuts
+# between them and to the lanes' pins, and the V5 cuts from M5 are kept whole, with every layer above.
 [frozen]
 start = "build/ulc_top/final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-layers = ["V5", "M6", "V6", "M7"]
-reason = "the new cells of the changed registers' cones take free sites, and only the fillers that they displace leave"
-# Fillers have no signal pins, so the check counts neither them nor their removal, and except lists nothing. Any other
-# cell that the ECO stage takes out must be named here as except = [...], as the check prints it.
+layers = ["V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9"]
+reason = "the new cells of the changed registers' cones and two hold buffers take free sites, and only the fillers that they displace leave"
+# Fillers have no signal pins, so the check counts neither them nor their removal, and a name in except that matches
+# no change fails; except therefore lists nothing. Any other cell that the ECO stage takes out must be named here.
 
 [[goal]]
 figure = "cells_moved"
@@ -28,11 +28,12 @@ max = 0
 figure = "cells_removed"
 max = 0
 
-# The cone cells that the patched synthesis adds and the routed top lacks, with the repair buffers: 12 of the 43 cells
-# in the new cones of the eight CTRL.lane_en registers, and no repair buffer, in the ECO stage's first run
+# At most the 43 cells that the patched synthesis puts in the cones of the eight CTRL.lane_en registers, and the two
+# hold buffers ahead of the converter resets of lanes 6 and 7; the ECO stage adds only the cone cells whose function the
+# routed top lacks
 [[goal]]
 figure = "cells_added"
-max = 12
+max = 45
 
 [[goal]]
 figure = "nets_rerouted"

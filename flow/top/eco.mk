@@ -63,3 +63,14 @@ $(TOP_ECO)/final.gds: $(TOP_ECO)/final.def $(LANE)/final.gds
 	$(call stream_top_gds,$(TOP_ECO))
 
 top-eco: top-eco-final top-eco-gds
+
+# The lane's ECO: its patch changes no gate, so release 1.1's routed lane is written out again unchanged, for its
+# sign-off to hold against release 1.1's own DEF
+LANE_ECO := build/ulc_lane_eco
+.PHONY: lane-eco
+lane-eco: $(LANE_ECO)/final.def
+$(LANE_ECO)/final.def: $(LANE)/final.def flow/lane/eco.tcl flow/common/platform.tcl
+	@mkdir -p $(@D)
+	@echo "layout: lane ECO, the routed lane written out unchanged"
+	ECO_BUILD=$(LANE_ECO) $(call layout,flow/lane/eco.tcl,$(LANE_ECO)/eco.log)
+	@grep "^eco_lane:" $(LANE_ECO)/eco.log

@@ -225,11 +225,15 @@ proc filler_rows {fill_cells} {
 
 # Place each cell over a run of abutting fillers exactly its width, the run nearest its pins or else the centre, and
 # remove those fillers. Returns the names of the removed fillers.
-proc place_in_fillers {created fill_cells centre} {
+proc place_in_fillers {created fill_cells centre {targets {}}} {
     set rows [filler_rows $fill_cells]
     set removed {}
     foreach inst $created {
-        set target [pins_centre $inst $created]
+        if {[dict exists $targets [$inst getName]]} {
+            set target [dict get $targets [$inst getName]]
+        } else {
+            set target [pins_centre $inst $created]
+        }
         if {![llength $target]} {
             set target $centre
         }
@@ -291,11 +295,11 @@ proc place_in_fillers {created fill_cells centre} {
 }
 
 # Take the wires off the nets whose pins changed, so that the incremental global route routes them again
-proc reroute_nets {nets} {
+proc reroute_nets {nets {kept {}}} {
     set names {}
     foreach net $nets {
         set wire [$net getWire]
-        if {$wire ne "NULL"} {
+        if {$wire ne "NULL" && [lsearch -exact $kept $net] < 0} {
             odb::dbWire_destroy $wire
         }
         lappend names [$net getName]
@@ -328,4 +332,27 @@ proc report_eco_paths {created} {
                 [get_full_name [get_property $worst endpoint]]]
         }
     }
+}
+
+# Put a buffer ahead of a macro's input pin, on a net of its own. Returns {buffer new_net old_net target}, the target
+# being the pin, so that the buffer goes next to it.
+proc buffer_pin {inst_name pin_name master_name} {
+    set block [ord::get_db_block]
+    set iterm [[find_inst $inst_name] findITerm $pin_name]
+    set old [$iterm getNet]
+    if {$old eq "NULL"} {
+        error "eco: $inst_name/$pin_name has no net"
+    }
+    set master [[ord::get_db] findMaster $master_name]
+    set name eco_hold_${inst_name}_$pin_name
+    set buffer [odb::dbInst_create $block $master $name]
+    set net [odb::dbNet_create $block ${name}_net]
+    [$buffer findITerm A] connect $old
+    [$buffer findITerm Y] connect $net
+    $iterm disconnect
+    $iterm connect $net
+    set box [$iterm getBBox]
+    set target [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+    puts "eco: $name ($master_name) ahead of $inst_name/$pin_name on net [$old getName]"
+    return [list $buffer $net $old $target]
 }

@@ -6,7 +6,7 @@ import json
 import sys
 
 SOURCE_ROOT = "build/eco/src"
-NEW_TESTS = ["+test=ctrl_reset", "+test=lane_join", "+test=reset_traffic"]
+NEW_TESTS = ["+test=lane_reset"]
 DESIGNS = {
     "designs/ulc_top_eco.json": "design.json",
     "designs/ulc_lane_eco.json": "designs/ulc_lane.json",

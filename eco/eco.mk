@@ -101,10 +101,10 @@ designs/ulc_top_eco.json designs/ulc_lane_eco.json &: design.json designs/ulc_la
 eco-designs-check:
 	python3 designs/eco_designs.py --check
 
-# Bench runs: every run of design.json's bench and the new tests, the lane bench at each hold that must pass, a hold
+# Bench runs: every run of design.json's bench and the new run, the lane bench at each hold that must pass, a hold
 # that must overflow and take the lane down, and a lane that is never started. The overflow run's plusargs and the
 # lines it must print (separated by |) follow the test patch.
-ECO_NEW_TESTS := ctrl_reset lane_join reset_traffic
+ECO_NEW_TESTS := lane_reset
 ECO_BENCH_TESTS := $(shell python3 -c "import json, re, sys; \
 	args = json.load(open('design.json'))['bench']['plusargs']; \
 	names = [re.fullmatch(r'\+test=(\w+)', arg) for arg in args]; \

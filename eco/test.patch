@@ -385,7 +385,7 @@ diff -ru a/tb/ulc_tb.sv b/tb/ulc_tb.sv
      end
      note($sformatf("CTRL write against a core reset 0 to %0d cycles after its address phase:%s", RACE_OFFSETS - 1,
                     outcomes));
-@@ -829,6 +849,208 @@
+@@ -829,6 +849,209 @@
      expect_sticky(32'h0, STICKY_ALL, "nothing else happened");
    endtask
  
@@ -432,8 +432,9 @@ diff -ru a/tb/ulc_tb.sv b/tb/ulc_tb.sv
 +  // Frame 0. The bus reset ends first, and CTRL is read from the first hclk cycle after the core reset. Lanes 3 and
 +  // 6 are left out, as if their converter tiles were still training. Lane 6 is enabled 60 ns after its mark, while it
 +  // holds block 0, which the other six have started without it, so it overflows and goes down with its STICKY bits.
-+  // Lane 3 holds block 0 and goes down without one. A core reset at block 100 takes every lane out and CTRL and the
-+  // taps back to their reset values, and last is then set with lane_en still 0.
++  // Lane 3 holds block 0 and goes down without one. A core reset at block 100 takes every lane out and returns CTRL
++  // and the taps to their reset values. last is then set with lane_en left at its reset value, and takes effect at
++  // once, because sum_out is out of sync.
 +  //
 +  // Frame 1. No lane is enabled. Every lane comes up at the mark, holds block 256 and goes down without a STICKY
 +  // bit. sum_in realigns at the flagged block 256, and from there the node forwards the upstream sums with a zero
@@ -531,11 +532,11 @@ diff -ru a/tb/ulc_tb.sv b/tb/ulc_tb.sv
 +    if (value_read != reset_taps().w1)
 +      fail($sformatf("lane 5 subband 9 w1 is %s after the core reset, not its reset value", cpx_text(value_read)));
 +
-+    // Set last with lane_en still 0. The upstream sums are zero from here, so the synthesis that starts at the
-+    // flagged block 256 must give zero samples.
++    // Set last and keep lane_en at its reset value. The upstream sums are zero from here, so the synthesis that
++    // starts at the flagged block 256 must give zero samples.
 +    wait_block(120, 0.5);
 +    u_upstream.zero_before = NEVER;
-+    write_ctrl(0, 1, 0, 8'h00);
++    write_ctrl(0, 1, 0, CTRL_RESET[15:8]);
 +    note("last set, lanes still not enabled");
 +    wait_block(200);
 +    expect_status(32'h0000_0800, 32'h001f_ffff, "last in effect at once, since sum_out is out of sync, and so is err_in");
@@ -594,7 +595,7 @@ diff -ru a/tb/ulc_tb.sv b/tb/ulc_tb.sv
    // Upstream node 100 ns late that cuts a burst and stays silent to the next frame, while every lane goes down.
    // It returns less than a frame after the last lane left, so the bursts of the blocks whose sums were stored
    // and never passed pair with those sums as late bursts until their valid flops clear. A second cut leaves it
-@@ -985,6 +1207,7 @@
+@@ -985,6 +1208,7 @@
        "errors": limit_ns = block_end(FRAME_BLOCKS + 60);
        "chain_end": limit_ns = block_end(FRAME_BLOCKS + 40);
        "lane_enable": limit_ns = block_end(90);
@@ -602,7 +603,7 @@ diff -ru a/tb/ulc_tb.sv b/tb/ulc_tb.sv
        default: fail($sformatf("unknown test %s", name));
      endcase
  
-@@ -999,6 +1222,7 @@
+@@ -999,6 +1223,7 @@
        "errors": run_errors();
        "chain_end": run_chain_end();
        "lane_enable": run_lane_enable();

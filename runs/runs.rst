@@ -147,7 +147,7 @@ make-signoff-2      both  routed, make     +12.5  0       +9.8  26       0     5
                           levels
 eco-tests           both  RTL with the     --     --      --    --       --    --           eco_tests.rst
                           release 1.2
-                          patches, 13 top
+                          patches, 11 top
                           runs pass, lane
                           holds 36 to 49
                           fail

@@ -385,16 +385,17 @@ the crossing bound, the IR-drop split and the port counts sound.
        upstream sums alone, and a lane joins at the block 0 after its bit is
        set. The testbench enables its lanes by CTRL before the first mark,
        and the reference model takes the same reset value.
-     - ``test=ctrl_reset`` (CTRL in the first hclk cycle after the core reset
-       and in the first access served, a forwarding node and the chain end
-       with no lane enabled), ``test=lane_join`` (a lane enabled while it is
-       down, and one while it holds a block 0 that the others have started)
-       and ``test=reset_traffic`` (a core reset in mid-traffic, frame 1
-       without lanes, the lanes enabled again and joined at block 512). Run,
-       all three pass, with the ten runs of the bench. On the RTL of release
-       1.1 each fails at its first read of CTRL, which returns 0x0000_FFD0
-       (run record "Release 1.2 tests"). The case of ``first`` with no lane
-       enabled is not run.
+     - ``test=lane_reset``: CTRL in the first hclk cycle after the power-up
+       core reset and after one in mid-traffic, and in the first access
+       served after each, a lane enabled while it holds a block 0 that six
+       others have started, a core reset at block 100 with those six joined,
+       frame 1 with no lane enabled as a chain end on zero upstream sums, and
+       every lane enabled while it is down and joined at block 512. Run,
+       passes with the ten runs of the bench. On the RTL of release 1.1 it
+       fails at its first read of CTRL, which returns 0x0000_FFD0 (run record
+       "Release 1.2 tests"). Not run: the case of ``first`` with no lane
+       enabled, non-zero upstream sums forwarded with no lane enabled, and the
+       join of a lane enabled while other lanes stay joined.
    * - R24
      - A single block start 33 to 43 cycles beyond the scheduler's 7 stops on
        the elastic buffer's occupancy assertion at 13 entries, although the

@@ -182,24 +182,31 @@ SIGNOFF_FLAGS ?=
 signoff-lane: $(LANE)/final.gds $(LANE)/synth/synth.v
 	signoff run signoff/ulc_lane.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/ulc_lane
 
-# Rebuild both levels to GDS, sign each off whole, and run the project's own checks on the routed netlists and
-# layouts beside them. The top's run waits for the lane's, whose whole run it reads. Every step runs even when an
-# earlier one fails, and the target fails at the end if any did.
-OWN_STEPS := lane-reports top-reports check-floorplan check-floorplan-top check-fourstate check-shift-enable check-shift-enable-top eq-final \
+# Rebuild release 1.1's databases of both levels, which are the ECO's start, run release 1.2's ECO on them, sign off
+# what ships (the lane and the ECO'd top) each whole, and run the project's own checks on it beside them. Release 1.1's
+# own top is not signed off again. The top's run waits for the lane's, whose report it reads. Every step runs even when
+# an earlier one fails, and the target fails at the end if any did.
+OWN_STEPS := eco-sim eco-designs-check lane-reports top-reports check-floorplan check-floorplan-top check-fourstate \
+	check-shift-enable check-shift-enable-top eq-final \
 	"check-scan-lane SCAN_LANE_NETLIST=$(LANE)/final.v" \
 	"check-scan-top SCAN_TOP_NETLIST=$(TOP_SHIPPED)/final.v SCAN_LANE_NETLIST=$(LANE)/final.v"
+# The shipped top of release 1.2 and the patched RTL that it is proved against
+SHIPPED = TOP_SHIPPED=$(TOP_ECO) TOP_SHIPPED_RTL=$(ECO_SRC)/rtl
 .PHONY: signoff signoff-levels signoff-own
 signoff:
 	@echo "signoff: start $$(date -u '+%F %T') UTC, commit $$(git rev-parse --short HEAD), THREADS=$(THREADS), SIGNOFF_JOBS=$(SIGNOFF_JOBS)"
 	$(MAKE) --no-print-directory lane-handoff top-handoff
-	@echo "signoff: layout done $$(date -u '+%T') UTC"
-	@status=0; $(MAKE) --no-print-directory -k -j 2 --output-sync=target signoff-levels signoff-own || status=1; \
+	@echo "signoff: release 1.1's layout done $$(date -u '+%T') UTC"
+	$(MAKE) --no-print-directory eco-sources eco-synth
+	$(MAKE) --no-print-directory lane-eco top-eco
+	@echo "signoff: ECO done $$(date -u '+%T') UTC"
+	@status=0; $(MAKE) --no-print-directory -k -j 2 --output-sync=target signoff-levels signoff-own $(SHIPPED) || status=1; \
 		echo "signoff: end $$(date -u '+%F %T') UTC"; \
 		if [ $$status -ne 0 ]; then echo "signoff: a level's run or an own check failed"; exit 1; fi; \
 		echo "signoff: every step passed"
 
 signoff-levels:
-	@failed=""; for step in signoff-lane signoff-top; do \
+	@failed=""; for step in signoff-lane-eco signoff-top-eco; do \
 		echo "levels: make $$step, $$(date -u '+%T') UTC"; $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; done; \
 		if [ -n "$$failed" ]; then echo "levels: failed:$$failed"; exit 1; fi; echo "levels: both runs passed"
 
@@ -453,7 +460,7 @@ clean-lane:
 	rm -rf $(LANE)
 
 -include flow/top/top.mk
+include eco/eco.mk
 -include flow/top/eco.mk
 -include scripts/reports.mk
 -include flow/handoff.mk
-include eco/eco.mk

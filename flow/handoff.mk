@@ -9,20 +9,23 @@ HANDOFF_SESSION_THREADS ?= 1
 .PHONY: handoff top-abstract handoff-sdc handoff-check-fault handoff-ports
 
 # Write the routed top's LEF and one Liberty view per corner, each corner in a session of its own, with the lane's
-# view of the same corner
-top-abstract: $(TOP)/abstract/ulc_top.lef $(foreach corner,$(HANDOFF_CORNERS),$(TOP)/abstract/ulc_top_$(corner).lib)
-$(TOP)/stamps/abstract: $(TOP)/recover.odb $(TOP_SPEF) flow/top/abstract.tcl $(TOP_FLOW) $(TOP_CONSTRAINTS) $(TOP_LANE_LEF) \
+# view of the same corner. The views are those of the shipped top, release 1.1's or the ECO'd one that TOP_SHIPPED names.
+HANDOFF_TOP := $(TOP_SHIPPED)
+top-abstract: $(HANDOFF_TOP)/abstract/ulc_top.lef $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_TOP)/abstract/ulc_top_$(corner).lib)
+$(HANDOFF_TOP)/stamps/abstract: $(HANDOFF_TOP)/recover.odb $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_TOP)/final_$(corner).spef) \
+	flow/top/abstract.tcl $(TOP_FLOW) $(TOP_CONSTRAINTS) $(TOP_LANE_LEF) \
 	$(foreach corner,$(HANDOFF_CORNERS),$(TOP_LANE_ABSTRACT)/ulc_lane_$(corner).lib) FORCE ; $(stamp)
-$(TOP)/abstract/ulc_top.lef: $(TOP)/stamps/abstract
+$(HANDOFF_TOP)/abstract/ulc_top.lef: $(HANDOFF_TOP)/stamps/abstract
 	@mkdir -p $(@D)
-	ABSTRACT_VIEW=lef LANE_LIB=$(TOP_LANE_LIB) $(call layout,flow/top/abstract.tcl,$(TOP)/abstract/lef.log)
-$(TOP)/abstract/ulc_top_%.lib: $(TOP)/stamps/abstract
+	TOP_BUILD=$(HANDOFF_TOP) ABSTRACT_VIEW=lef LANE_LIB=$(TOP_LANE_LIB) $(call layout,flow/top/abstract.tcl,$(HANDOFF_TOP)/abstract/lef.log)
+$(HANDOFF_TOP)/abstract/ulc_top_%.lib: $(HANDOFF_TOP)/stamps/abstract
 	@mkdir -p $(@D)
-	ABSTRACT_VIEW=$* LANE_LIB=$(TOP_LANE_ABSTRACT)/ulc_lane_$*.lib $(call layout,flow/top/abstract.tcl,$(TOP)/abstract/$*.log)
+	TOP_BUILD=$(HANDOFF_TOP) ABSTRACT_VIEW=$* LANE_LIB=$(TOP_LANE_ABSTRACT)/ulc_lane_$*.lib \
+		$(call layout,flow/top/abstract.tcl,$(HANDOFF_TOP)/abstract/$*.log)
 
 # One session on a routed level at a corner: $(call handoff_session,LEVEL,CORNER,SDC,SCRIPT,LOG) with more settings
 # in the environment before it
-handoff_build = $(if $(filter ulc_top,$(1)),$(TOP),$(LANE))
+handoff_build = $(if $(filter ulc_top,$(1)),$(HANDOFF_TOP),$(LANE))
 handoff_session = HANDOFF_LEVEL=$(strip $(1)) HANDOFF_CORNER=$(strip $(2)) HANDOFF_SDC=$(strip $(3)) HANDOFF_DEF=$(call handoff_build,$(1))/final.def \
 	HANDOFF_SPEF=$(call handoff_build,$(1))/final_$(strip $(2)).spef HANDOFF_LANE_LEF=$(TOP_LANE_LEF) \
 	HANDOFF_LANE_LIB=$(TOP_LANE_ABSTRACT)/ulc_lane_$(strip $(2)).lib \
@@ -86,14 +89,15 @@ $(HANDOFF)/$(1): $(2)
 HANDOFF_COPIES += $(HANDOFF)/$(1)
 endef
 HANDOFF_COPIES :=
-$(foreach level,lane top,$(eval $(call handoff_copy,ulc_$(level)/ulc_$(level).odb,build/ulc_$(level)/recover.odb)))
-$(foreach level,lane top,$(eval $(call handoff_copy,ulc_$(level)/ulc_$(level).def,build/ulc_$(level)/final.def)))
-$(foreach level,lane top,$(eval $(call handoff_copy,ulc_$(level)/ulc_$(level).gds,build/ulc_$(level)/final.gds)))
-$(foreach level,lane top,$(eval $(call handoff_copy,ulc_$(level)/ulc_$(level).v,build/ulc_$(level)/final.v)))
-$(foreach level,lane top,$(eval $(call handoff_copy,ulc_$(level)/ulc_$(level).lef,build/ulc_$(level)/abstract/ulc_$(level).lef)))
+handoff_folder = $(if $(filter top,$(1)),$(HANDOFF_TOP),build/ulc_$(1))
+$(foreach level,lane top,$(eval $(call handoff_copy,ulc_$(level)/ulc_$(level).odb,$(call handoff_folder,$(level))/recover.odb)))
+$(foreach level,lane top,$(eval $(call handoff_copy,ulc_$(level)/ulc_$(level).def,$(call handoff_folder,$(level))/final.def)))
+$(foreach level,lane top,$(eval $(call handoff_copy,ulc_$(level)/ulc_$(level).gds,$(call handoff_folder,$(level))/final.gds)))
+$(foreach level,lane top,$(eval $(call handoff_copy,ulc_$(level)/ulc_$(level).v,$(call handoff_folder,$(level))/final.v)))
+$(foreach level,lane top,$(eval $(call handoff_copy,ulc_$(level)/ulc_$(level).lef,$(call handoff_folder,$(level))/abstract/ulc_$(level).lef)))
 $(foreach level,lane top,$(foreach corner,$(HANDOFF_CORNERS),\
-	$(eval $(call handoff_copy,ulc_$(level)/ulc_$(level)_$(corner).spef,build/ulc_$(level)/final_$(corner).spef))\
-	$(eval $(call handoff_copy,ulc_$(level)/ulc_$(level)_$(corner).lib,build/ulc_$(level)/abstract/ulc_$(level)_$(corner).lib))))
+	$(eval $(call handoff_copy,ulc_$(level)/ulc_$(level)_$(corner).spef,$(call handoff_folder,$(level))/final_$(corner).spef))\
+	$(eval $(call handoff_copy,ulc_$(level)/ulc_$(level)_$(corner).lib,$(call handoff_folder,$(level))/abstract/ulc_$(level)_$(corner).lib))))
 
 # List every view with its size, checksum and the commit that it came from; rewritten on every call, since the commit
 # can change without any view changing

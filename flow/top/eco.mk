@@ -74,3 +74,10 @@ $(LANE_ECO)/final.def: $(LANE)/final.def flow/lane/eco.tcl flow/common/platform.
 	@echo "layout: lane ECO, the routed lane written out unchanged"
 	ECO_BUILD=$(LANE_ECO) $(call layout,flow/lane/eco.tcl,$(LANE_ECO)/eco.log)
 	@grep "^eco_lane:" $(LANE_ECO)/eco.log
+
+# Sign off the shipped lane and the ECO'd top, each from the patched sources' copy that their design files name
+.PHONY: signoff-lane-eco signoff-top-eco
+signoff-lane-eco: $(LANE_ECO)/final.def $(LANE)/final.gds $(ECO)/ulc_lane/synth/synth.v $(ECO)/sources.txt
+	signoff run signoff/ulc_lane_eco.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/ulc_lane_eco
+signoff-top-eco: $(TOP_ECO)/final.gds $(ECO)/ulc_top/synth/synth.v $(ECO)/sources.txt
+	signoff run signoff/ulc_top_eco.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/ulc_top_eco

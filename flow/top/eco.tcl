@@ -295,11 +295,11 @@ proc place_in_fillers {created fill_cells centre {targets {}}} {
 }
 
 # Take the wires off the nets whose pins changed, so that the incremental global route routes them again
-proc reroute_nets {nets {kept {}}} {
+proc reroute_nets {nets} {
     set names {}
     foreach net $nets {
         set wire [$net getWire]
-        if {$wire ne "NULL" && [lsearch -exact $kept $net] < 0} {
+        if {$wire ne "NULL"} {
             odb::dbWire_destroy $wire
         }
         lappend names [$net getName]

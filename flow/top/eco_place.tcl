@@ -78,7 +78,7 @@ foreach net $touched {
         puts "eco: WARNING net [$net getName] loses its wires on [join $high {, }]"
     }
 }
-set rerouted [reroute_nets $touched [dict values $::eco_routed]]
+set rerouted [reroute_nets $touched]
 write_names $rerouted $eco_build/nets_rerouted.txt
 global_route -end_incremental -congestion_report_file $eco_build/eco_global_route_congestion.rpt
 puts "eco: [llength $rerouted] nets rerouted"

@@ -24,6 +24,8 @@ TAPS_RANGE := 3 4 5 6
 TOP_SHIPPED ?= $(TOP)
 TOP_SHIPPED_RTL ?= rtl
 TOP_SHIPPED_STAGES ?= $(TOP)/synth/stages
+# A sed script that renames registers in the proof's copy of the shipped netlist, for an ECO'd top
+TOP_SHIPPED_NAMES ?=
 SHIPPED_RTL := $(sort $(wildcard $(TOP_SHIPPED_RTL)/*.sv))
 
 # Keep the simulator checks of an ECO'd top and its RTL beside its reports, apart from the release's
@@ -190,8 +192,10 @@ OWN_STEPS := eco-sim eco-designs-check lane-reports top-reports check-floorplan 
 	check-shift-enable check-shift-enable-top eq-final \
 	"check-scan-lane SCAN_LANE_NETLIST=$(LANE)/final.v" \
 	"check-scan-top SCAN_TOP_NETLIST=$(TOP_SHIPPED)/final.v SCAN_LANE_NETLIST=$(LANE)/final.v"
-# The shipped top of release 1.2 and the patched RTL that it is proved against
-SHIPPED = TOP_SHIPPED=$(TOP_ECO) TOP_SHIPPED_RTL=$(ECO_SRC)/rtl
+# The shipped top of release 1.2 and the patched RTL that it is proved against, with the patched synthesis's hints and
+# its names for the changed registers, which keep release 1.1's instances in the routed top
+SHIPPED = TOP_SHIPPED=$(TOP_ECO) TOP_SHIPPED_RTL=$(ECO_SRC)/rtl TOP_SHIPPED_STAGES=$(ECO)/ulc_top/synth/stages \
+	TOP_SHIPPED_NAMES=$(TOP_ECO)/proof_names.sed
 .PHONY: signoff signoff-levels signoff-own
 signoff:
 	@echo "signoff: start $$(date -u '+%F %T') UTC, commit $$(git rev-parse --short HEAD), THREADS=$(THREADS), SIGNOFF_JOBS=$(SIGNOFF_JOBS)"
@@ -414,12 +418,13 @@ TOP_EQ_CLOCKS := core_clk hclk $(foreach lane,0 1 2 3 4 5 6 7,rx$(lane)_clk)
 eq-top-final: $(TOP_EQ)/pass
 $(TOP_EQ)/job.yaml: tools/tools.mk $(LANE_LIB) | $(TOP_EQ)/in
 	$(file > $@,$(call equivalence_job,$(TOP_EQ),ulc_top,$(TOP_EQ_CLOCKS),$(EQ_SRAM_LIBS) $(realpath $(LANE_LIB)),$(EQ_X_ANY)))
-$(TOP_EQ)/pass: $(TOP_SHIPPED)/final.v $(LANE_LIB) $(SHIPPED_RTL) $(TOP_EQ)/job.yaml
+$(TOP_EQ)/pass: $(TOP_SHIPPED)/final.v $(LANE_LIB) $(SHIPPED_RTL) $(TOP_EQ)/job.yaml $(TOP_SHIPPED_NAMES)
 	@echo "equivalence: routed ulc_top against its RTL, start $$(date -u +%T)"
 	rm -rf $(TOP_EQ)/in/* $@
 	$(call equivalence_reference,$(TOP_EQ)/in,ulc_top,$(EQ_SRAM_LIBS) $(LANE_LIB),$(TOP_SHIPPED_RTL))
 	cp -r $(TOP_SHIPPED_STAGES) $(TOP_EQ)/in/
 	$(call drop_scan_out,$(TOP_SHIPPED)/final.v,$(TOP_EQ)/in/netlist.v)
+	$(if $(TOP_SHIPPED_NAMES),sed -i -E -f $(TOP_SHIPPED_NAMES) $(TOP_EQ)/in/netlist.v)
 	$(call equivalence,$(TOP_EQ))
 	@tail -1 $(TOP_EQ)/equivalence.log
 	@echo "equivalence: routed ulc_top passed, end $$(date -u +%T)"

@@ -32,6 +32,10 @@ def connections_of(pins):
     return connections
 
 
+def sed_escape(text):
+    return "".join("\\" + c if c in ".[]$*^\\/+?(){}|" else c for c in text)
+
+
 def register_name(instance):
     """A register's name without the suffix that synthesis appends to its cell type"""
     return re.sub(r"\$_\w+$", "", instance)
@@ -260,6 +264,7 @@ def main():
     parser.add_argument("--hold", nargs="*", default=[], help="PORT=0|1 held in both netlists, such as scan_en=0")
     parser.add_argument("--expect", nargs="*", default=[], help="registers that must be among the changed ones")
     parser.add_argument("--out", required=True, help="ECO description to write")
+    parser.add_argument("--names", required=True, help="sed script that gives the changed registers their new names")
     args = parser.parse_args()
 
     paths = sorted({p for pattern in args.liberty for p in glob.glob(pattern)})
@@ -381,6 +386,14 @@ def main():
                 out.write(f"connect {name} {pin} {references[net]}\n")
         for name in changed:
             out.write(f"load {routed_registers[name]} D {references[new.cells[new_registers[name]][1]['D']]}\n")
+    # Names for the proof of the routed netlist: a changed register keeps its routed instance, whose name may end in
+    # another cell type than the patched synthesis gives it
+    with open(args.names, "w") as out:
+        for name in changed:
+            old, new_name = routed_registers[name], new_registers[name]
+            if old != new_name:
+                replacement = "".join("\\" + c if c in "\\/&" else c for c in new_name)
+                out.write(f"s/{sed_escape(old)}/{replacement}/g\n")
     read = sorted({r for r in references.values() if r.startswith("routed ")})
     print(f"eco_cones: {len(read)} functions read from the routed design")
     for item in read:

@@ -13,7 +13,7 @@ ECO_SETTINGS := ECO_BUILD=$(TOP_ECO) ECO_CONES=$(TOP_ECO)/cones.txt
 # Find the registers whose next state the patched synthesis changes, by the same random states at every register,
 # port and macro pin of both netlists, and the cells of their new cones that compute what the routed top lacks
 eco_cones = python3 scripts/eco_cones.py $(1) $(2) --liberty $(ECO_LIBERTY) --lef $(TOP_MACRO_LEFS) --hold scan_en=0 \
-	--expect $(ECO_CHANGED_REGISTERS) --out $(3)
+	--expect $(ECO_CHANGED_REGISTERS) --out $(3) --names $(dir $(3))proof_names.sed
 eco-cones: $(TOP_ECO)/cones.txt
 $(TOP_ECO)/cones.txt: $(TOP)/final.v $(ECO_TOP_SYNTH) $(TOP_LANE_LEF) scripts/eco_cones.py
 	@mkdir -p $(@D)

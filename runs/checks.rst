@@ -198,3 +198,30 @@ Not done
   dependencies. With ``signoff`` off the path, ``.ci/run`` stopped with
   ``ci: signoff is not on PATH``, and without ``FLOW_HOME`` it stopped with
   ``ci: FLOW_HOME must name the installed flow, with the asap7 platform``.
+
+CI at release 1.2
+-----------------
+
+Release 1.1's recovery stage added a step to the lane's layout, which the
+top's early sign-off waits for, so CI was timed again. One trial ran
+``.ci/run`` from a fresh clone of commit ``83884d0`` with ``env -i``, an empty
+home folder, and only ``PATH`` and ``FLOW_HOME`` passed. The ECO of release
+1.2 adds nothing to what CI runs. The machine carried other work beside it,
+sign-off and layout runs of four to eight threads.
+
+=================================== ==============
+Figure                              ``83884d0``
+=================================== ==============
+Start (UTC)                         15:12:09
+End (UTC)                           15:28:28
+Whole ``.ci/run``                   16.3 min (979 s)
+Top: mutants                        16.3 min (977 s)
+Load during the run                 8.5 to 23.1,
+                                    mean 15.3
+=================================== ==============
+
+Every step passed. The top's mutants caught 29 of 30 and 17 of 20 in control
+logic, the counts of release 1.1. CI met its aim of 20 minutes in this trial.
+The top's mutant check took as long as the whole run, so it still sets CI's
+length. The log stamps only the start and the end, so the length of the path
+through the lane's recovery stage to the top's early sign-off was not read.

@@ -81,3 +81,11 @@ signoff-lane-eco: $(LANE_ECO)/final.def $(LANE)/final.gds $(ECO)/ulc_lane/synth/
 	signoff run signoff/ulc_lane_eco.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/ulc_lane_eco
 signoff-top-eco: $(TOP_ECO)/final.gds $(ECO)/ulc_top/synth/synth.v $(ECO)/sources.txt
 	signoff run signoff/ulc_top_eco.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/ulc_top_eco
+
+# Draw the routed ECO'd top, in few colours so that the picture stays small
+.PHONY: top-eco-picture
+top-eco-picture: $(TOP_ECO)/final.png
+$(TOP_ECO)/final.png: $(TOP_ECO)/final.def flow/top/picture.tcl
+	TOP_PICTURE_KIND=routed TOP_PICTURE_DEF=$< TOP_PICTURE_PNG=$(TOP_ECO)/final_full.png QT_QPA_PLATFORM=offscreen \
+		openroad -exit flow/top/picture.tcl > $(TOP_ECO)/picture_final.log 2>&1
+	convert $(TOP_ECO)/final_full.png -colors 64 PNG8:$@

@@ -14,6 +14,21 @@ ulc_lane,setup_slack_ns,0.014033
 ulc_lane,synth_cells,35074
 ulc_lane,timed_endpoints,31394
 ulc_lane,wire_length_um,180720
+ulc_lane_eco,bench_cycles,11229
+ulc_lane_eco,bench_sums_per_kcycle,462.61
+ulc_lane_eco,cell_area_um2,6357.89
+ulc_lane_eco,core_area_um2,10490.4
+ulc_lane_eco,die_area_um2,10769.1
+ulc_lane_eco,excepted_endpoints,222
+ulc_lane_eco,exceptions,11
+ulc_lane_eco,hold_slack_ns,0.009835
+ulc_lane_eco,max_delays_ns,0.941176
+ulc_lane_eco,period_ns,0.941176
+ulc_lane_eco,power_mw,14.4669
+ulc_lane_eco,setup_slack_ns,0.014033
+ulc_lane_eco,synth_cells,35074
+ulc_lane_eco,timed_endpoints,31394
+ulc_lane_eco,wire_length_um,180720
 ulc_top,bench_cycles,11229
 ulc_top,bench_sums_per_kcycle,462.61
 ulc_top,cell_area_um2,8468.63
@@ -29,3 +44,18 @@ ulc_top,setup_slack_ns,0.012484
 ulc_top,synth_cells,41524
 ulc_top,timed_endpoints,53412
 ulc_top,wire_length_um,701480
+ulc_top_eco,bench_cycles,11229
+ulc_top_eco,bench_sums_per_kcycle,462.61
+ulc_top_eco,cell_area_um2,8470.16
+ulc_top_eco,core_area_um2,138000
+ulc_top_eco,die_area_um2,139037
+ulc_top_eco,excepted_endpoints,539
+ulc_top_eco,exceptions,12
+ulc_top_eco,hold_slack_ns,0.01223
+ulc_top_eco,max_delays_ns,0.941176
+ulc_top_eco,period_ns,0.941176
+ulc_top_eco,power_mw,216.145
+ulc_top_eco,setup_slack_ns,0.01248
+ulc_top_eco,synth_cells,41490
+ulc_top_eco,timed_endpoints,53412
+ulc_top_eco,wire_length_um,701619

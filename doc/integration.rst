@@ -11,20 +11,24 @@ AHB fabric on its north edge. These notes give what you need for that. The
 ports and registers are specified in the interface specification, and the
 function, clocks and floorplan in the specification and plan.
 
-These notes describe release 1.1 (commit ``892652c``). Its figures come from
-the run of record, make-signoff-2, which ran ``make signoff`` on a clean
-checkout. It rebuilt both levels to GDS, ran sign-off on each level whole and
-ran the project's own checks on them, among them the reports across the lanes
-and the top with the routed lane in all eight places (``make top-reports``,
-called "top reports" below). Both levels gave SIGNOFF PASS under the release
-bars, and every own check passed. Every table names the run of each figure. A figure marked "estimate" rests on the SRAMs'
-typical-only timing view or on the SRAM powers assumed in section Power.
+These notes describe release 1.2 (commit ``9c89c5e``). Its figures come
+from the run of record, make-signoff-3, which ran ``make signoff`` on a clean
+checkout. It rebuilt release 1.1's databases of both levels, ran the ECO of
+release 1.2 on them, ran sign-off whole on what ships (the lane and the ECO'd
+top) and ran the project's own checks on them, among them the reports across
+the lanes and the top with the routed lane in all eight places (``make
+top-reports``, called "top reports" below). Both gave SIGNOFF PASS under the
+release bars, and every own check passed. Every table names the run of each
+figure. A figure marked "estimate" rests on the SRAMs' typical-only timing
+view or on the SRAM powers assumed in section Power.
 
-Release 1.0 (commit ``0acf6d4``, run make-signoff-1) has the same RTL, ports,
-floorplan and port budgets. Release 1.1 changes the layout and the shift
-mode's hold checks. The scan chains are stitched by clock leaf, the hold
-repair is smaller, and cells with spare setup slack are moved from SLVT to
-LVT.
+Release 1.2 changes the reset value of ``CTRL.lane_en`` from 0xFF to 0x00
+(section Lane enables after a core reset), and adds a hold buffer ahead of the
+converter reset pins of lanes 6 and 7. Its ports, floorplan, port budgets and
+lane are those of release 1.1 (commit ``892652c``, run make-signoff-2), whose
+figures the tables below keep where the ECO left them unchanged. Release 1.0
+(commit ``0acf6d4``, run make-signoff-1) has the same RTL as release 1.1, and
+release 1.1 changed the layout and the shift mode's hold checks.
 
 
 Outline and floorplan
@@ -701,7 +705,8 @@ of the top's core registers, by 47.7 to 71.1 ps at SS in make-signoff-2. The
 lead offsets the SRAMs' 50 ps hold time, which spares their input paths many
 hold buffers. The routed top holds 3,352 hold buffers in make-signoff-2, 1,307
 of them at SRAM inputs, against 16,058 in top-route-5, where the SRAMs were
-clocked after their registers. The lead was planned for the fakeram view, so
+clocked after their registers. Release 1.2's ECO adds two, on the converter
+resets of lanes 6 and 7. The lead was planned for the fakeram view, so
 plan it again for the real memories' hold time and clock to output
 (``top_sram_clock_lead`` in ``flow/top/settings.tcl``).
 
@@ -718,17 +723,20 @@ Limitations and open items
   (make-signoff-2). Detailed routing ends with no violation.
 - The top's IR drop assumes the supply at every M7 strap, not the chip's bumps
   and grid.
-- Release 1.1's layout was timed flat across the lanes and the top in both
-  modes at SS, TT and FF (run flat-timing-1, ``make top-reports``). In shift
-  at FF, hold misses by 0.8 ps from ``rx7_rst_n`` to the first stage of lane
-  7's reset synchronizer into ``core_clk``, because lane 7 has the latest core
-  tree, and the same path of lane 6 holds by 2.0 ps. Every other figure is at
-  or above 0. In shift the top delivers ``core_clk`` to the lanes' pins about
-  150 ps after ``rxN_clk`` at SS (top-route-4). The flat runs time the lanes'
-  paths between the two clocks with the top's trees. In lanes 0 and 7 no
-  path from a converter-clock flop into a core-clock flop carries a hold
-  check in shift, since those paths start at the elastic buffer's write side,
-  which the shift constraints leave out of the hold checks at D pins.
+- The shipped top was timed flat across the lanes and the top in both modes at
+  SS, TT and FF (run make-signoff-3, ``make top-reports``), and every figure
+  is at or above 0. The worst hold is +0.6 ps in the functional mode at FF, at
+  ``scan_out[16]``, and +8.5 ps in shift at FF, from ``rx7_rst_n`` to the
+  first stage of lane 7's reset synchronizer into ``core_clk``. On release
+  1.1's layout that path missed by 0.8 ps (run flat-timing-1), because lane 7
+  has the latest core tree, and release 1.2's ECO put a hold buffer ahead of
+  the ``rx_rst_n`` pins of lanes 6 and 7. In shift the top delivers
+  ``core_clk`` to the lanes' pins about 150 ps after ``rxN_clk`` at SS
+  (top-route-4). The flat runs time the lanes' paths between the two clocks
+  with the top's trees. In lanes 0 and 7 no path from a converter-clock flop
+  into a core-clock flop carries a hold check in shift, since those paths
+  start at the elastic buffer's write side, which the shift constraints leave
+  out of the hold checks at D pins.
 - DRC reports 115,672 markers in the 14 rules that the kit's stock blocks
   break too in the top, and 14,830 in 11 such rules in the lane
   (make-signoff-2). Your chip-level DRC will see them.

@@ -128,6 +128,40 @@ shift, SS    +7463.5              +79.3
 shift, FF    +7696.2              +35.8
 ============ ==================== ====================
 
+Timing before and after
+-----------------------
+
+The layout's own report on the extracted wires, at the end of release 1.1's
+final stage and of the ECO's, in ps:
+
+============ ================ ================ ================ ================
+Scene        Setup, 1.1       Setup, 1.2       Hold, 1.1        Hold, 1.2
+============ ================ ================ ================ ================
+func, SS     +10.0            +10.0            +31.5            +31.5
+func, FF     +219.0           +219.0           +12.5            +12.5
+shift, SS    +2544.4          +2544.4          +21.3            +21.3
+shift, FF    +2708.8          +2708.8          +12.5            +12.5
+============ ================ ================ ================ ================
+
+Flat, with the routed lane in all eight places (``make top-reports``), release
+1.1 from run flat-timing-1 and release 1.2 from the ECO'd top of this layout,
+which make-signoff-3 rebuilt byte for byte, in ps:
+
+===== ====== ============== ============== ============== ==============
+Mode  Corner Setup, 1.1     Setup, 1.2     Hold, 1.1      Hold, 1.2
+===== ====== ============== ============== ============== ==============
+func  SS     +10.0          +10.0          +27.7          +27.7
+func  TT     +189.6         +189.6         +15.7          +15.7
+func  FF     +246.2         +246.3         +0.6           +0.6
+shift SS     +2520.9        +2520.9        +27.7          +27.7
+shift TT     +2627.0        +2626.4        +7.3           +15.7
+shift FF     +2689.4        +2689.4        -0.8           +8.5
+===== ====== ============== ============== ============== ==============
+
+The worst hold across a lane boundary in shift rose from +28.6, +7.3 and -0.8
+ps at SS, TT and FF to +38.2, +17.7 and +8.5 ps with the two buffers. Every
+flat figure of the shipped top is at or above 0.
+
 The frozen table
 ----------------
 
@@ -138,6 +172,7 @@ its frozen check on this layout:
 
    PASS  frozen       12 of 12 items passed
    figures: cells_added=13 cells_removed=0 cells_resized=0 cells_moved=0 nets_rerouted=48
+   goals: cells_moved 0 (at most 0), cells_removed 0 (at most 0), cells_added 13 (at most 45)
 
 Ports, pins, pin order, outline, placement and the clock tree are unchanged,
 and so are M7 with the grid's M7 straps, the V6 cuts and every layer above.
@@ -164,9 +199,24 @@ Equivalence
 -----------
 
 Sign-off's equiv compares the routed ECO netlist with the patched synthesis,
-and its rtl check with the patched RTL. The project's own proof of the routed
-ECO netlist against the patched RTL, with ``scan_en`` low, runs as
-``make eq-top-final`` on the shipped top.
+and its rtl check with the patched RTL; in make-signoff-3
+equiv proved every one of the 12,129 registers, 143 outputs and 2,284 macro
+inputs equal to the patched synthesis, and rtl proved 11,491 of 12,133
+registers and every output and macro input equal to the patched RTL, the rest
+resting on its random runs as sign-off does for restructured logic. Both
+passed.
+
+The project's own proof of the routed ECO netlist against the patched RTL,
+with ``scan_en`` low, is ``make eq-top-final`` on the shipped top, and it
+passed in make-signoff-3. It reads the patched synthesis's hints, and its copy
+of the netlist gives the eight changed registers the names that the patched
+synthesis gives them. The routed top keeps release 1.1's instances, whose
+names end in the cell type that synthesis inferred for a register set in
+reset (``u_ahb.ctrl_lane_en[0]$_SDFFE_PP1P_``), where the patched synthesis
+has one cleared in reset (``..._PP0P_``). With release 1.1's hints and names
+the proof ended without an answer after 737 s, and with the patched hints
+alone after 719 s. The renaming is the sed script that the cone search writes
+(``build/ulc_top_eco/proof_names.sed``), applied to the proof's copy only.
 
 What failed on the way
 ----------------------

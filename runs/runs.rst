@@ -158,6 +158,22 @@ flat-timing-1       both  routed, flat     +10.0  --      -0.8  --       --    -
                           (flat figures,
                           shift hold
                           fails at FF)
+top-eco-1           top   ECO routed, 12   +10.0  0       +12.5 --       0     --           eco_1.2.rst
+                          cells, equiv
+                          fails at
+                          ctrl_lane_en[1]
+                          (unproved reuse)
+top-eco-2           top   ECO routed, 13   +10.0  0       +12.5 --       0     --           eco_1.2.rst
+                          cells, frozen
+                          passes from M7
+                          up, M6 changed
+                          on 5 nets
+make-signoff-3      both  ECO on release   +12.5  0       +9.8  26       0     53.3% of     release_1.2.rst
+                          1.1, make                                            50,647 um2
+                          signoff from a                                       placed
+                          clean clone
+                          with the release
+                          bars
 =================== ===== ================ ====== ======= ===== ======== ===== ============ ================
 
 The RTL was frozen at commit ``384edf9``, after runs lane-signoff-3 and the

@@ -241,3 +241,16 @@ What failed on the way
 - Adding the three directed tests as runs of their own gave the bench 13 runs
   against sign-off's 12 and 40.8 s of simulation against 40 s. They are one
   run, lane_reset (``runs/eco_tests.rst``).
+
+Not done
+--------
+
+- ``flow/top/eco_final.tcl`` repeats 30 lines of ``flow/top/final.tcl``, whose
+  database name the ECO folder now links, so the release's script could
+  write the ECO'd top's views itself. ``scripts/eco_cones.py`` and
+  ``scripts/eco_synth_changes.py`` each read the kit's Liberty functions and
+  evaluate a netlist on random states. Neither was merged after the release
+  run, so that release 1.2's commit stays the one signed off.
+- The four-state, scan and equivalence checks ran on the ECO'd top; the hold
+  buffers of the ECO'd top were not counted again by class
+  (``make hold-classes-top`` reads release 1.1's top).

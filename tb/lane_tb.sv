@@ -89,8 +89,10 @@ module lane_tb;
   // Scheduler of one lane. blk_start comes START_CYCLE cycles after blk_ready rises, and hold cycles
   // later still for block HOLD_BLOCK. A lane that was started is not waited for until blk_ready has fallen.
   // With never_start the lane is not started from block HOLD_BLOCK on, so it must overflow and go down.
+  // With expect_overflow the hold of block HOLD_BLOCK must overflow the buffer and take the lane down too.
   int hold = 0;
   bit never_start = 0;
+  bit expect_overflow = 0;
   bit overflow_seen = 0;
   bit drop_seen = 0;
   bit joined = 0;
@@ -143,7 +145,21 @@ module lane_tb;
   int blocks_checked = 0;
 
   always @(posedge core_clk) begin
-    if (!failed && joined && never_start) begin
+    if (!failed && joined && expect_overflow) begin
+      if (sts_overflow && !overflow_seen)
+        note($sformatf("the elastic buffer overflowed, block 16 held %0d cycles", hold));
+      if (sts_drop && !drop_seen)
+        note("the lane went down");
+      if (sts_drop && !overflow_seen && !sts_overflow)
+        fail("the lane went down before its buffer overflowed");
+      if (blk_up && drop_seen)
+        fail("the lane is up again after it went down, with no frame mark");
+      if (blk_up && overflow_seen)
+        fail("the lane is still up in the cycle after its buffer overflowed");
+      overflow_seen |= sts_overflow;
+      drop_seen |= sts_drop;
+    end
+    else if (!failed && joined && never_start) begin
       if (sts_overflow && !overflow_seen)
         note("the elastic buffer of the lane that is not started overflowed");
       if (sts_drop && !drop_seen)
@@ -207,6 +223,10 @@ module lane_tb;
       never_start = 1;
       test_name = "never_start";
     end
+    if ($test$plusargs("expect_overflow")) begin
+      expect_overflow = 1;
+      test_name = $sformatf("hold=%0d,expect_overflow", hold);
+    end
     load_vectors();
     note($sformatf("TAPS %0d, core period %0.6f ns, block %0d held %0d cycles", ulc_pkg::TAPS, core_period,
                    HOLD_BLOCK, hold));
@@ -227,6 +247,21 @@ module lane_tb;
       if (start_block.size() != 0 || word != 0)
         fail("subband words of a block that was not started");
       note("the lane overflowed and went down, with no start after block 15");
+      $display("BENCH PASS");
+      $finish;
+    end
+
+    // A hold that overflows the buffer takes the lane down, and it stays down to the next mark. The held block
+    // still runs a pass if it was started before the lane went down.
+    if (expect_overflow) begin
+      wait (blocks_checked == HOLD_BLOCK);
+      #(sample_end(0, 8 * (HOLD_BLOCK + 6)) - $realtime);
+      if (!overflow_seen || !drop_seen)
+        fail($sformatf("hold of %0d cycles: overflow %0b, drop %0b six blocks on", hold, overflow_seen, drop_seen));
+      if (start_block.size() != 0 || word != 0 || blocks_checked != next_block)
+        fail($sformatf("%0d blocks started and %0d checked", next_block, blocks_checked));
+      note($sformatf("the lane overflowed and went down after block %0d was held %0d cycles, %0d blocks checked",
+                     HOLD_BLOCK, hold, blocks_checked));
       $display("BENCH PASS");
       $finish;
     end

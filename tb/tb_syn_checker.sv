@@ -19,6 +19,12 @@ module tb_syn_checker (
   int skip_at = -1;
   int skipped = 0;
 
+  // With zero_sums set every sum_out burst from block zero_first on is zero, so every sample must be zero, and
+  // each comes in order within the bound of its burst.
+  bit zero_sums = 0;
+  int zero_first = 0;
+  int zero_samples = 0;
+
   function automatic int block_of(int index);
     if (index < 8 * ONENODE_OWN_BLOCKS)
       return index / 8;
@@ -33,7 +39,17 @@ module tb_syn_checker (
       observed = syn_word(syn_out_data);
       if (!active || next_index >= $size(syn_onenode))
         fail($sformatf("syn_out sample %s while no synthesis output is due", cpx_text(observed)));
-      if (next_index == skip_at && skipped < 8)
+      if (zero_sums) begin
+        block = zero_first + zero_samples / 8;
+        if (observed.i != 0 || observed.q != 0)
+          fail($sformatf("syn_out sample %0d of block %0d: expected zero, got %s", zero_samples % 8, block,
+                         cpx_text(observed)));
+        if (burst_end_cycle[block] == 0 || cycle > burst_end_cycle[block] + SYN_BOUND)
+          fail($sformatf("syn_out sample %0d of block %0d comes %0d cycles after its sum_out burst, more than %0d",
+                         zero_samples % 8, block, cycle - burst_end_cycle[block], SYN_BOUND));
+        zero_samples++;
+      end
+      else if (next_index == skip_at && skipped < 8)
         skipped++;
       else begin
         block = block_of(next_index);

@@ -163,7 +163,8 @@
       "+test=upstream",
       "+test=errors",
       "+test=chain_end",
-      "+test=lane_enable"
+      "+test=lane_enable",
+      "+test=lane_reset"
     ]
   },
   "spec": "doc/plan.rst",

@@ -300,9 +300,14 @@ def test_port_words():
 
 # node
 
+def enable_lanes(node, lanes=0xFF):
+    node.register_write("CTRL", (node.registers["CTRL"] & ~0xFF00) | lanes << 8)
+
+
 def test_node():
     rng = numpy.random.default_rng(4)
     node = model.Node(taps=4, first=True, last=True)
+    enable_lanes(node)
     lane = model.Lane(4)
     started = {0, 2, 5}
     for n in range(24):
@@ -320,6 +325,7 @@ def test_node():
 
     # check one lane against the started set: lane 2 alone
     solo = model.Node(taps=4)
+    enable_lanes(solo)
     rng = numpy.random.default_rng(4)
     for n in range(24):
         samples = {k: [tuple(int(v) for v in row)
@@ -345,6 +351,7 @@ def test_node():
     # check the lap window: sums stored and never passed pair with a burst of the next frame, until a frame
     # with no lane joined clears them
     late = model.Node(taps=4, first=False, last=False)
+    enable_lanes(late)
     stored = [late.block(n, {3: [(900, -700)] * 8}) for n in range(30)]
     for n in range(20):
         late.chain(n, [(0, 0)] * 16)
@@ -359,9 +366,40 @@ def test_node():
 
     # check the upstream add
     middle = model.Node(taps=4, first=False, last=False)
+    enable_lanes(middle)
     local = middle.block(0, {1: [(2047, 0)] * 8})
     sums, _ = middle.chain(0, [(7, -7)] * 16)
     check_equal(sums, [model.chain_add((7, -7), value)[0] for value in local], "middle node add")
+
+
+def test_lane_enable():
+    node = model.Node(taps=4, first=False, last=False)
+    check_equal(node.registers["CTRL"], 0x000000D0, "CTRL after the reset")
+    samples = {k: [(300 * (k + 1), -200 * k)] * 8 for k in range(8)}
+    upstream = [(1000 + m, -1000 - m) for m in range(16)]
+
+    # check that no lane takes part before lane_en is set, so the upstream sums pass unchanged
+    check_equal(node.block(0, samples), [(0, 0)] * 16, "local sums with no lane enabled")
+    assert node.local_store == {}, "a block was stored with no lane enabled"
+    sums, _ = node.chain(0, upstream)
+    check_equal(sums, upstream, "forwarded sums with no lane enabled")
+    assert node.sticky["local_missing"], "missing local sum not flagged"
+
+    # check that a lane enabled in mid-frame joins at the next block 0
+    enable_lanes(node, 0x04)
+    check_equal(node.block(5, samples), [(0, 0)] * 16, "lane 2 enabled at block 5")
+    lane = model.Lane(4)
+    _, sub, _ = lane.process(256, samples[2])
+    check_equal(node.block(256, samples), sub, "lane 2 joined at block 256")
+    check_equal(node.joined, {2}, "joined lanes")
+
+    # check that a cleared bit takes the lane out from the next block, and a core reset clears every bit
+    enable_lanes(node, 0x00)
+    check_equal(node.block(257, samples), [(0, 0)] * 16, "lane 2 disabled at block 257")
+    check_equal(node.joined, set(), "joined lanes after the clear")
+    enable_lanes(node, 0x04)
+    node.reset()
+    check_equal(node.block(512, samples), [(0, 0)] * 16, "no lane after a core reset")
 
 
 def test_register_write_at_reset():
@@ -391,6 +429,7 @@ TESTS = [
     test_study_arrays,
     test_port_words,
     test_node,
+    test_lane_enable,
     test_register_write_at_reset,
 ]
 

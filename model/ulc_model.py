@@ -20,8 +20,8 @@ ERR_W = 15
 SYN_W = 16
 REC_X_W = 14
 
-# writable core registers and their reset values
-CORE_REGISTER_RESET = {"CTRL": 0x0000FFD0, "TAP_SEL": 0, "TAP_WI": 0, "TAP_WQ": 0}
+# writable core registers and their reset values; no lane is enabled after a core reset
+CORE_REGISTER_RESET = {"CTRL": 0x000000D0, "TAP_SEL": 0, "TAP_WI": 0, "TAP_WQ": 0}
 CORE_REGISTER_MASK = {"CTRL": 0x0000FFF7, "TAP_SEL": 0x0000017F, "TAP_WI": 0x0003FFFF, "TAP_WQ": 0x0003FFFF}
 
 _proto_cache = {}
@@ -452,9 +452,11 @@ class Node:
     """One node at block level.
 
     Block numbers carry the lap: n mod 256 is the block in frame, bit 8 the lap,
-    so callers may pass a running block count. Call block() for each started
-    block, chain() when its upstream burst passes, error() for each error burst.
-    The lanes of the last started block are the joined ones, until they go down."""
+    so callers may pass a running block count. Call block() for each block with
+    the lanes that hold it, chain() when its upstream burst passes, error() for
+    each error burst. A lane takes part only while its CTRL.lane_en bit is set,
+    and one that was not joined joins only at a block 0. The lanes of the last
+    started block are the joined ones, until they go down."""
 
     def __init__(self, taps=4, first=True, last=True, step=STEP_RESET, adapt=True):
         self.taps = taps
@@ -490,13 +492,31 @@ class Node:
         self.hist[lane].clear()
         self.joined.discard(lane)
 
+    def lane_enabled(self, lane):
+        return (self.registers["CTRL"] >> (8 + lane)) & 1 == 1
+
+    def started(self, block_number, lanes):
+        """Lanes that the scheduler starts for block n out of those that hold it."""
+        return {lane for lane in lanes
+                if self.lane_enabled(lane) and (lane in self.joined or block_number % FRAME_BLOCKS == 0)}
+
     def block(self, block_number, lane_samples):
-        """Process block n in the started set; lane_samples = {lane: 8 samples}.
-        Returns the 16 local sums and stores them for chain()."""
+        """Process block n; lane_samples = {lane: 8 samples} of the lanes that hold it.
+        Only the started lanes take part. Returns the 16 local sums and stores them
+        for chain(), or zero sums and no store when no lane is started."""
         outputs = []
         update = block_number % UPDATE_EVERY == 0
         slot = (block_number // UPDATE_EVERY) % HIST_SLOTS
+        lane_samples = {lane: lane_samples[lane] for lane in self.started(block_number, lane_samples)}
+
+        # a joined lane that is not started holds its block and goes down
+        for lane in self.joined - set(lane_samples):
+            self.lane_down(lane)
         self.joined = set(lane_samples)
+
+        # with no lane started the block does not start, so nothing is stored
+        if not lane_samples:
+            return [(0, 0)] * SUBBANDS
         for lane, samples in sorted(lane_samples.items()):
             _, sub, records = self.lanes[lane].process(block_number, samples)
             outputs.append(sub)

@@ -185,8 +185,10 @@ module lane_ebuf (
 
   // Hold the buffer to 12 entries while the top starts the lane in time, at most 35 cycles after blk_ready (7 for
   // the scheduler and 28 for a single hold). A lane left waiting longer, such as one whose lane_en bit is cleared,
-  // fills its buffer and goes down, so it is judged again only once its buffer is back within the bound.
+  // fills its buffer and may go down. Its backlog still grows while the filter reads the late block, so it is judged
+  // again only when blk_ready next rises with the buffer back within the bound.
   logic [5:0] ready_wait = '0;
+  logic       ready_seen = 1'b0;
   logic       served = 1'b1;
 
   always_ff @(posedge core_clk) begin
@@ -195,9 +197,10 @@ module lane_ebuf (
     else if (ready_wait != '1)
       ready_wait <= ready_wait + 6'd1;
 
+    ready_seen <= blk_ready;
     if (ready_wait > 6'd35)
       served <= 1'b0;
-    else if (occupancy_core <= 5'd12)
+    else if (blk_ready && !ready_seen && occupancy_core <= 5'd12)
       served <= 1'b1;
   end
 

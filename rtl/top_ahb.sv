@@ -303,7 +303,7 @@ module top_ahb
       ctrl_last <= 1'b0;
       ctrl_adapt <= 1'b0;
       ctrl_step <= STEP_RESET;
-      ctrl_lane_en <= '1;
+      ctrl_lane_en <= '0;
       sticky <= '0;
       tap_sel <= '0;
       tap_wi <= '0;

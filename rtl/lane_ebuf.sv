@@ -184,9 +184,9 @@ module lane_ebuf (
   always_ff @(posedge rx_clk) if (rst_n_rx === 1'b0) rx_checks_armed <= 1'b1;
 
   // Hold the buffer to 12 entries while the top starts the lane in time, at most 35 cycles after blk_ready (7 for
-  // the scheduler and 28 for a single hold). A lane left waiting longer, such as one whose lane_en bit is cleared,
-  // fills its buffer and may go down. Its backlog still grows while the filter reads the late block, so it is judged
-  // again only when blk_ready next rises with the buffer back within the bound.
+  // the scheduler and 28 for a single hold). A later start leaves a backlog that the lane drains by less than one
+  // sample a block, so the check stays off until blk_ready rises with the buffer empty. A start late enough to
+  // overflow the buffer takes the lane down, which sts_overflow reports.
   logic [5:0] ready_wait = '0;
   logic       ready_seen = 1'b0;
   logic       served = 1'b1;
@@ -200,7 +200,7 @@ module lane_ebuf (
     ready_seen <= blk_ready;
     if (ready_wait > 6'd35)
       served <= 1'b0;
-    else if (blk_ready && !ready_seen && occupancy_core <= 5'd12)
+    else if (blk_ready && !ready_seen && occupancy_core == '0)
       served <= 1'b1;
   end
 

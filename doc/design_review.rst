@@ -14,7 +14,8 @@ to R22 is in the specification and plan, that of R17 is in the top's
 floorplan script, and those of R18 to R22 are in the RTL too. R23 and R24 are
 the changes of release 1.2, whose RTL and test changes are the patches in
 ``eco/``. Their runs use the testbench with the test patch applied, on the RTL
-with the RTL patch applied.
+with the RTL patch applied. Release 1.3 completed the fix of R24, and its runs
+use the sources themselves.
 
 The last column names the testbench run (``test=NAME``) or the flow run that
 shows the fix holds, and says where it stands. "Run" means it has run and
@@ -401,18 +402,23 @@ the crossing bound, the IR-drop split and the port counts sound.
        the elastic buffer's occupancy assertion at 13 entries, although the
        buffer does not overflow, since the assertion is judged again in the
        cycle after the late start while the backlog still grows during the
-       filter's read (``lane_late_start_assertion``, which gives 34 to 49 and
-       an overflow from 50). Such a hold lies beyond what the top may do,
-       except for the block 0 of a lane enabled while it holds it with no
-       lane joined (R23).
+       filter's read. The block 0 of a lane enabled while it holds it with
+       no lane joined (R23) is started that late. Release 1.2 bounded a
+       single start at 49 cycles, on the premise of a first overflow at 50,
+       and the runs disproved it: holds from 44 overflowed.
      - minor
-     - The assertion is judged again only when ``blk_ready`` rises with 12
-       or fewer entries (RTL, release 1.2, no gate changes), as the
-       specification gives in section Elastic buffer.
-     - Lane testbench runs ``hold=28``, ``29`` and ``34`` pass, and
-       ``never_start`` passes. ``hold=36`` and ``40`` still stop on the
-       assertion, at 13 entries in the block after the late one, whose
-       ``blk_ready`` rose with 7. ``hold=45`` and ``49`` overflow the buffer
-       and the lane goes down, since the buffer overflows from a hold of 44,
-       not 50. ``hold=50`` with ``+expect_overflow`` passes. Failing for 36
-       to 43, listed in ``signoff/pending`` (``lane_late_start_assertion``).
+     - The specification (section Elastic buffer) derives the lane's
+       tolerance at the worst phase of ``rx_clk``, counting the write side's
+       synchronized read pointer: 42 cycles beyond the scheduler's 7. A hold
+       of 43 overflows at the worst phase and 44 at every phase. A boot
+       start beyond the tolerance is an accepted overflow, and the lane joins
+       at the next mark. The assertion is judged again only when
+       ``blk_ready`` rises with the buffer empty (RTL, releases 1.2 and 1.3,
+       no gate changes).
+     - Run late-start-1 (``make sim-late-start``): lane testbench holds 28,
+       29, 34, 36, 40 and 42 pass, 42 at all 90 phases of a sweep and 43
+       overflows at 79 of them, 43 with ``+expect_overflow`` at the worst
+       phase passes, and ``never_start`` passes. The boot testbench joins the
+       lanes at once when started 40 to 42 cycles late and at the next mark
+       when started 47 to 49 cycles late, with the assertion quiet. A
+       faulted copy whose reader stalls fails on the assertion. Run, passes.

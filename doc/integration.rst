@@ -648,10 +648,12 @@ can, because a lane joins at a block 0:
 - A bit that takes effect in the first 150 ns after a mark, while the lane
   holds block 0, can make the lane overflow its elastic buffer and go down.
   It then sets STICKY bit 8 + k and often bit k, and the lane joins one frame
-  later. With no lane joined, the block 0 is started late instead, and the
-  lane joins at once unless the start comes too late. A start 36 to 43
-  cycles late also stops the lane's occupancy assertion in an RTL
-  simulation, although no gate is involved (review row R24).
+  later. With no lane joined, the block 0 is started late instead. A start up
+  to 42 cycles beyond the scheduler's 7, the lane's tolerance, is absorbed
+  and the lane joins at once. A later one overflows the buffer, and the
+  lane goes down and joins one frame later. In run late-start-1 a block 0
+  started 97 ns after lane 0's mark was 40 to 42 cycles late in the eight
+  lanes, and one started 104 ns after the mark was 47 to 49 cycles late.
 
 You cannot see the frame mark from the bus, so after you enable lanes in
 mid-traffic, wait one frame, clear STICKY bits 15:0 and check ``STATUS``:

@@ -922,10 +922,13 @@ available. ``blk_skip`` makes the lane drop its block and go down, and
 ``sts_drop`` pulses.
 
 The top must pulse ``blk_start`` within 10 cycles of ``blk_ready`` on average.
-A single start may come up to 28 cycles later than that, and the elastic
-buffer still holds 12 or fewer entries. The derivation is in the
-specification and plan, section Elastic buffer. A later start is outside
-that bound, but the buffer overflows only when all 16 entries are full.
+A single start may come up to 28 cycles later than the scheduler's 7, and the
+elastic buffer still holds 12 or fewer entries. The lane's tolerance is a
+single start up to 42 cycles later than the scheduler's 7, at every phase of
+``rx_clk``. The buffer absorbs it, the lane stays up, and the backlog drains
+within about 11 blocks. A start 43 cycles late overflows the buffer at the
+worst phase, and one 44 or more cycles late at every phase. The derivation is
+in the specification and plan, section Elastic buffer.
 
 Outputs and records
 -------------------
@@ -1154,9 +1157,12 @@ results.
        started it, the lane overflows and goes down, which sets STICKY bit
        8 + k, and bit k too if the bit took effect before the drop, and the
        lane joins at the block 0 after the next mark. With no lane joined the
-       block 0 that the lane holds is started at once. A start 44 or more
-       cycles later than the scheduler's 7 overflows the buffer, and the lane
-       then goes down with the same bits and joins a frame later. A bit that
+       block 0 that the lane holds is started at once. A start up to 42
+       cycles later than the scheduler's 7 is absorbed and the lane joins at
+       once. A later start is an accepted overflow: from 43 cycles at the
+       worst phase of ``rx_clk`` and from 44 at every phase the buffer
+       overflows, and the lane goes down with the same bits and joins at the
+       block 0 after its next mark. A bit that
        takes effect 150 ns or more after the lane's mark always finds the
        lane down and sets no STICKY bit.
    * - A change of ``step`` or ``adapt_en`` during an error burst

@@ -320,11 +320,15 @@ the lane holds it. The bit can come at four points:
   The lane is not started, overflows and goes down, now with its sticky
   overflow bit, and with its drop bit if the bit took effect before the drop.
   It joins at the block 0 after the next mark.
-- While the lane holds block 0 and no lane is joined. The scheduler starts the
-  block at once, however long the lane has held it. A start more than 28
-  cycles after the scheduler's 7 lies outside the bound of section Elastic
-  buffer, and from 44 cycles after it the buffer overflows, and the lane goes
-  down as in the case above.
+- While the lane holds block 0 and no lane is joined (the boot case, when
+  software enables the first lanes after a core reset). The scheduler starts
+  the block at once, however long the lane has held it. A start up to 42
+  cycles after the scheduler's 7, the lane's tolerance of section Elastic
+  buffer, is absorbed, and the lane joins at once. A later start is an
+  accepted overflow. The buffer overflows, from 43 cycles at the worst phase
+  of the converter clock and from 44 at every phase, and the lane goes down
+  with its sticky overflow and drop bits. It joins at the block 0 after its
+  next frame mark, as in the case above.
 
 A change of every bit in one CTRL write acts on all lanes in the same cycle.
 
@@ -1678,19 +1682,72 @@ which the 16-cycle read and the 7 cycles of the scheduler are already spent,
 which leaves 28.9 cycles. An RTL assertion checks that bound, and the buffer overflows
 only when all 16 entries are full.
 
-The assertion is not judged while a lane waits more than 35 cycles after
-``blk_ready``, as a lane whose ``lane_en`` bit is clear does. From release 1.2
-it is judged again only when ``blk_ready`` next rises with 12 or fewer
-entries. Release 1.1 judged it again from the first cycle with 12 or fewer,
-which after a late start is the cycle after it, while the backlog still grows
-during the filter's read. The check has no gates, so the lane's netlist is the
-same in both releases.
+Late-start tolerance
+--------------------
 
-The writer judges the buffer full from the read pointer after its
-synchronizer, so it counts about two entries more than the reader. A single
-start 44 or more cycles after the scheduler's 7 therefore overflows the
-buffer, although the arithmetic above, done for 17 samples on the read side,
-gives 50.
+A single start can come later than the 12-entry bound and still be absorbed
+by the buffer. The longest such start is the lane's tolerance: 42 cycles
+beyond the scheduler's 7, so 49 cycles after the top first sees
+``blk_ready``. It is set by the write side, which judges the buffer full from
+its copy of the read pointer after the pointer's Gray code has crossed a
+two-flop synchronizer on ``rx_clk``.
+
+The derivation counts core cycles of 0.941 ns. A sample arrives every
+4.069 ns (245.76 MS/s), which is 4.3233 cycles, and one sample is one write
+at a rising edge of ``rx_clk`` every two periods of 2.035 ns.
+
+#. In steady traffic the lane waits in the buffer for the last sample of each
+   block. The write pointer crosses two core flops, so that sample is read at
+   the third core edge after its write, 2 + f cycles after it, where f
+   (0 < f <= 1) is the time from the write to the next core edge. The
+   buffer is empty at that edge, and ``blk_ready`` is high from it.
+#. The top sees ``blk_ready`` one cycle later. A start H cycles beyond the
+   scheduler's 7 reaches the lane 7 + H cycles after that, and the filter
+   then reads for 16 cycles. The lane takes its next sample 24 + H cycles
+   after the edge of step 1, which is 26 + f + H cycles after the write of
+   the block's last sample.
+#. The two flops on the write side delay the read pointer by two ``rx_clk``
+   periods, which is one sample period, so a write sees the read pointer as
+   it stood at the previous write. The
+   17th sample after the block's last one is refused as soon as the lane has
+   taken nothing by the write of the 16th, which comes 16 x 4.3233 = 69.17
+   cycles after the block's last sample.
+#. The start is absorbed when 26 + f + H < 69.17, that is, when
+   H < 43.17 - f.
+
+The worst phase is f close to 1, where the block's last sample is written
+just after a core edge and waits almost a whole cycle for the synchronizer.
+There a hold of 42 is absorbed and a hold of 43 overflows. A hold of 42 is
+absorbed at every phase, a hold of 43 overflows for f above 0.17, and a hold
+of 44 or more overflows at every phase. In the lane testbench (run
+late-start-1) the hold of 42 passed at all 90 phases of a sweep over two core
+periods and the hold of 43 overflowed at 79 of them.
+
+Release 1.2 gave a bound of 49 cycles, from a first overflow at 50 that was
+worked out for 17 samples on the read side, with neither synchronizer. The
+runs of releases 1.1 and 1.2 disproved it, since holds of 44 overflowed at the
+testbench's own phase.
+
+A start between the 12-entry bound and the tolerance leaves a backlog. After a
+hold of 42 the buffer still holds about 9 entries when ``blk_ready`` of the
+next block rises, and the backlog drains by less than one sample a block,
+because the lane needs 7 + 16 + 8 = 31 of the 34.59 cycles of each block. It
+takes about 11 blocks.
+
+The occupancy assertion checks the 12-entry bound. It is not judged while a
+lane waits more than 35 cycles after ``blk_ready`` (7 + 28), and it is
+judged again only when ``blk_ready`` next rises with the buffer empty, as it
+always does in steady traffic. It therefore stays quiet for every start that
+the buffer absorbs, the boot case included, until the backlog has drained,
+and it still fires above 12 entries in steady traffic. Release 1.2 judged it
+again when ``blk_ready`` rose with 12 or fewer entries, so it fired on the
+backlog in the block after a hold of 36 to 43. The check has no gates, and
+the lane's netlist is the same in releases 1.1, 1.2 and 1.3.
+
+A start beyond the tolerance overflows the buffer. The lane goes down, with
+``sts_overflow`` and ``sts_drop``, and joins at the block 0 after its next
+frame mark, as section Lane up state gives. The top starts that late only in
+the boot case of section Lane enables.
 
 
 

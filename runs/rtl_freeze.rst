@@ -71,3 +71,19 @@ elastic buffer's occupancy assertion fires for a single start 34 to 49 cycles
 late, where the buffer does not yet overflow. That start is beyond what the
 top may do, so the assertion stays as frozen, and the fault is listed in
 ``signoff/pending`` with its proposed fix.
+
+Release 1.3
+-----------
+
+One more post-freeze change comes with release 1.3, in
+``rtl/lane_ebuf.sv`` (commit ``9e2131b``). Its reasons are the lane
+testbench's runs ``hold=36`` and ``hold=40``, which stopped on the
+occupancy assertion with release 1.2's RTL although the buffer absorbed the
+start, and review row S5, which asks that the assertion stay quiet for every
+start that the buffer absorbs. The assertion is now judged again only when
+``blk_ready`` rises with the buffer empty, rather than with 12 or fewer
+entries. The record is ``late_start.rst``.
+
+The change touches the assertion only. The lane synthesized from it
+(``make synth-lane``) is byte for byte equal to release 1.1's lane netlist
+(sha256 ``cee9a2d8...9d045d76`` for both).

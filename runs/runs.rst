@@ -174,6 +174,11 @@ make-signoff-3      both  ECO on release   +12.5  0       +9.8  26       0     5
                           clean clone
                           with the release
                           bars
+late-start-1        both  RTL, lane holds  --     --      --    --       --    --           late_start.rst
+                          28 to 42 pass,
+                          43 overflows at
+                          the worst phase,
+                          boot run passes
 =================== ===== ================ ====== ======= ===== ======== ===== ============ ================
 
 The RTL was frozen at commit ``384edf9``, after runs lane-signoff-3 and the

@@ -1708,10 +1708,10 @@ at a rising edge of ``rx_clk`` every two periods of 2.035 ns.
    the block's last sample.
 #. The two flops on the write side delay the read pointer by two ``rx_clk``
    periods, which is one sample period, so a write sees the read pointer as
-   it stood at the previous write. The
-   17th sample after the block's last one is refused as soon as the lane has
-   taken nothing by the write of the 16th, which comes 16 x 4.3233 = 69.17
-   cycles after the block's last sample.
+   it stood at the previous write. The 17th sample after the block's last
+   one is therefore refused unless the lane has taken a sample before the
+   16th is written, 16 x 4.3233 = 69.17 cycles after the block's last
+   sample.
 #. The start is absorbed when 26 + f + H < 69.17, that is, when
    H < 43.17 - f.
 
@@ -1742,7 +1742,7 @@ the buffer absorbs, the boot case included, until the backlog has drained,
 and it still fires above 12 entries in steady traffic. Release 1.2 judged it
 again when ``blk_ready`` rose with 12 or fewer entries, so it fired on the
 backlog in the block after a hold of 36 to 43. The check has no gates, and
-the lane's netlist is the same in releases 1.1, 1.2 and 1.3.
+the synthesized lane is the same in releases 1.1, 1.2 and 1.3.
 
 A start beyond the tolerance overflows the buffer. The lane goes down, with
 ``sts_overflow`` and ``sts_drop``, and joins at the block 0 after its next

@@ -56,24 +56,45 @@ Run late-start-1 is ``make sim-late-start`` on commit ``bb3d0f5``, in the
 simulator, four-state, seed 1, about 23 s of wall time. Every one of its 13
 runs passed:
 
-============================== ================================================ ============================
-Run                            Result, release 1.3                              Release 1.2
-============================== ================================================ ============================
-``sim-lane-hold-28``, ``29``,  BENCH PASS                                       pass
-``34``
-``sim-lane-hold-36``, ``40``   BENCH PASS                                       assertion
-``sim-lane-hold-42``           BENCH PASS                                       assertion
-``sim-lane-worst-phase``       hold 42 at 0.941600 ns (f = 0.51), BENCH PASS    --
-``sim-lane-overflow``          hold 43 at 0.941600 ns with ``+expect_overflow``, --
-                               overflow at 1021.2 ns and the lane down,
-                               BENCH PASS
-``sim-lane-never-start``       BENCH PASS                                       pass
-``sim-lane-phases``            hold 42 passes at 90 of 90 phases, hold 43       --
-                               overflows at 79 of 90 and passes at 11
-``sim-boot``                   BENCH PASS, the assertion quiet                  assertion in all eight lanes
-``sim-boot-fault``             fails as it must                                 --
-``sim-occupancy-fault``        fails on ``a_occupancy`` as it must              --
-============================== ================================================ ============================
+.. list-table::
+   :header-rows: 1
+   :widths: 30 45 25
+
+   * - Run
+     - Result, release 1.3
+     - Release 1.2
+   * - ``sim-lane-hold-28``, ``29``, ``34``
+     - BENCH PASS
+     - pass
+   * - ``sim-lane-hold-36``, ``40``
+     - BENCH PASS
+     - assertion
+   * - ``sim-lane-hold-42``
+     - BENCH PASS
+     - assertion
+   * - ``sim-lane-worst-phase``
+     - Hold 42 at 0.941600 ns (f = 0.51), BENCH PASS
+     - --
+   * - ``sim-lane-overflow``
+     - Hold 43 at 0.941600 ns with ``+expect_overflow``, overflow at
+       1021.2 ns and the lane down, BENCH PASS
+     - --
+   * - ``sim-lane-never-start``
+     - BENCH PASS
+     - pass
+   * - ``sim-lane-phases``
+     - Hold 42 passes at 90 of 90 phases, hold 43 overflows at 79 of 90
+       and passes at 11
+     - --
+   * - ``sim-boot``
+     - BENCH PASS, the assertion quiet
+     - assertion in all eight lanes
+   * - ``sim-boot-fault``
+     - Fails as it must
+     - --
+   * - ``sim-occupancy-fault``
+     - Fails on ``a_occupancy`` as it must
+     - --
 
 The phases are those of block 16 against the converter clock. The lane
 testbench has no random choices, so the seed does not change a run (seeds 1,
@@ -146,17 +167,20 @@ with ``late-start: FAILED: sim-lane-hold-44`` and exit status 2.
 Sign-off's function checks
 --------------------------
 
-Sign-off's ``lock``, ``design`` and ``bench`` checks ran on commit
-``bb3d0f5`` for both levels, whose benches run the top's eleven runs with the
-new assertion in all eight lanes:
+Sign-off's ``lock``, ``design`` and ``bench`` checks ran for both levels,
+the top on commit ``9e2131b`` and the lane on ``bb3d0f5``, which hold the
+same RTL. Both benches run the top's eleven runs, with the new assertion in
+all eight lanes:
 
 ================= ========================================== ======================
-Run               Result                                     Time of the bench
+Run               Result                                     Bench check, s
 ================= ========================================== ======================
 so-bench-top-1    lock 3 of 3, design 14 of 14, bench 23 of  337 s
                   23, SIGNOFF PARTIAL (only these run),
                   ``bench_sums_per_kcycle=462.61``
-so-bench-lane-1   see the report
+so-bench-lane-1   lock 3 of 3, design 14 of 14, bench 15 of  366 s
+                  15 (through ``ulc_tb``, all eight lanes),
+                  SIGNOFF PARTIAL (only these run)
 ================= ========================================== ======================
 
 ``make sim`` (ten top runs, the lane holds and ``never_start``) and the top's

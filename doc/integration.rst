@@ -749,9 +749,10 @@ Limitations and open items
   planned.
 - The directed test of review row R16 is the lane testbench's runs
   ``hold=28`` and ``hold=29``, one block start held to the bound of the fix
-  and one cycle beyond it, with ``never_start``. A single hold of 33 cycles or
-  more stops on the occupancy assertion in release 1.1, and from 44 the
-  buffer overflows, so no such hold is a run (review row R24). Five mutants
+  and one cycle beyond it, with ``never_start``. From release 1.3 the runs of
+  ``make sim-late-start`` add holds up to the lane's tolerance of 42 cycles,
+  the first overflowing hold at the worst phase and a boot of the top on
+  either side of the tolerance (review row R24). Five mutants
   survive with written reasons, and the residual corner of review row R18 is
   not covered.
 - ``ahb_haddr[1:0]`` and ``ahb_htrans[0]`` are not read, since the slave

@@ -136,6 +136,10 @@ first start after that must be block 0 of frame 2, followed by blocks 1 to
   every lane overflowed and went down after the late boot
   every lane joined at the mark of frame 2 and was started in each of blocks 0 to 40
 
+The same run passed at core periods of 0.9412865, 0.9414, 0.9416, 0.9418
+and 0.9420 ns too (run boot-phases-1, by hand), with the same starts to
+within one cycle.
+
 On release 1.2's RTL the same run (boot-rel12) ended with BENCH PASS, but
 the assertion fired in all eight lanes, ten times in all, so the simulator
 exited with status 1::

@@ -192,9 +192,14 @@ benches of ``bb3d0f5``, 648 s and 905 s). Coverage gave lines 97.8% and
 branches 94.2%, and the mutants 28 of 30 over all modules and 15 of 20 in
 control logic, the lane's own bench alone 28 and 14. These are the figures of
 the testbench notes from before the change. The writer's full flag stuck at 0
-(survivor 95) still survives sign-off's benches. It is the fault of ``sim-
-boot-fault``, which the boot run catches, but the boot run is not one of sign-
-off's benches.
+(survivor 95) still survives sign-off's benches. It is the fault of
+``sim-boot-fault``, which the boot run catches, but the boot run is not one of
+sign-off's benches.
+
+The top's coverage and mutant checks (so-cov-top-1, on the same RTL, 388 s and
+1,425 s) gave lines 99.0% (1,840 of 1,858), branches 98.5% (701 of 712), and
+mutants 29 of 30 over all modules and 17 of 20 in control logic, again the
+figures from before the change. Every check of both runs passed.
 
 ``make sim`` (ten top runs, the lane holds and ``never_start``) and the top's
 ``lane_reset`` run also pass in the simulator.
@@ -212,4 +217,4 @@ Not checked
   the lanes' phases differ by less than two cycles.
 - The converter's own phase in the lane testbench is fixed, and the phase is
   swept through the core period only.
-- The top's coverage and mutant checks: see below.
+- Gate-level runs of either bench were not made.

@@ -42,7 +42,14 @@ ulc_rx_window rx_clk [get_ports {rx_data* rx_frame}]
 
 # Both resets enter reset synchronizers and have no clock of their own; bound the wire to the first stage by one core period
 set_max_delay 941.176 -ignore_clock_latency -from [get_ports {core_rst_n rx_rst_n}]
-set_false_path -hold -from [get_ports {core_rst_n rx_rst_n}]
+set_false_path -hold -from [get_ports core_rst_n]
+
+# The lane's timing views keep the hold check of rx_rst_n. In shift the tester drives it against the lanes' clock
+# trees, and a view without the check leaves the top's hold repair blind to it while flat timing still times it. The
+# top's functional constraints drop the check at their rx*_rst_n ports.
+if {![info exists ::ulc_views]} {
+    set_false_path -hold -from [get_ports rx_rst_n]
+}
 
 # The elastic buffer's write pointer and entries reach core_clk through a synchronizer or a synchronized select; bound them by one core period
 set_max_delay 941.176 -ignore_clock_latency -from [get_clocks rx_clk] -to [get_clocks core_clk]

@@ -71,3 +71,27 @@ elastic buffer's occupancy assertion fires for a single start 34 to 49 cycles
 late, where the buffer does not yet overflow. That start is beyond what the
 top may do, so the assertion stays as frozen, and the fault is listed in
 ``signoff/pending`` with its proposed fix.
+
+Release 1.3: release 1.2's change in the sources
+------------------------------------------------
+
+Release 1.2 made its change as patches on a copy of the RTL, the testbench and
+the model, and as an ECO on release 1.1's routed top. Release 1.3 rebuilds from
+RTL, so both patches are now in the sources, as post-freeze changes:
+
+=========================== ======================================= ======================
+File                        Change                                  Reason
+=========================== ======================================= ======================
+``rtl/top_ahb.sv``          ``CTRL.lane_en`` resets to 0x00         review row R23
+``rtl/lane_ebuf.sv``        the occupancy assertion is judged again review row R24, lane
+                            only at a rise of ``blk_ready`` with 12 runs ``hold=34`` to
+                            or fewer entries                        ``49`` failing
+``model/ulc_model.py``,     the model's reset value of ``lane_en``  review row R23
+``model/test_model.py``
+``tb/``                     enables by CTRL where runs rely on      review row R23
+                            lanes, the run ``lane_reset`` and
+                            ``+expect_overflow`` (from the lock)
+=========================== ======================================= ======================
+
+The lane's change is an assertion, so the synthesized lane is the same as
+release 1.1's byte for byte (``make check-sources``).

@@ -59,6 +59,23 @@ foreach check {setup hold} {
     puts "$report_name: worst $check across a boundary from $start to $end"
 }
 
+# List the hold of every path from each converter reset port in shift, where the tester drives the resets against
+# the lanes' clock trees. The functional constraints drop these checks.
+if {$report_mode eq "shift"} {
+    foreach lane $lanes {
+        set paths [find_timing_paths -from [get_ports rx${lane}_rst_n] -path_delay min -group_path_count 1000 \
+            -endpoint_path_count 1]
+        if {![llength $paths]} {
+            report_fail "no constrained hold path starts at rx${lane}_rst_n"
+        }
+        foreach path $paths {
+            set slack [get_property $path slack]
+            set end [get_full_name [get_property $path endpoint]]
+            report_figure "rx${lane}_rst_n hold to $end" [format %.1f $slack] ">= 0 ps" [expr {$slack >= 0.0}]
+        }
+    }
+}
+
 # Print the whole design's worst paths, inside the levels too
 foreach check {setup hold} {
     lassign [dict get $design $check] slack start end

@@ -1652,6 +1652,14 @@ setup, or for the clock-to-output and the wire to the pin. The top gets its
 with the lane's Liberty view, which carries the lane's clock insertion, so the
 100 ps of skew across the levels is spent in the top's share.
 
+The converter reset ``rxN_rst_n`` has no clock of its own in the functional
+mode, where its hold is not checked. In shift the tester drives it against
+the lanes' clock trees, and the lane whose tree comes latest sees it earliest.
+The lane's views therefore keep the hold check of ``rx_rst_n`` against both of
+the lane's clocks, so that the top's hold repair adds the delay that each lane
+needs. The top's functional constraints drop the check at their ``rx*_rst_n``
+ports, and flat timing in shift lists every path from each of them.
+
 IR drop
 =======
 

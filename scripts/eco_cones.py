@@ -3,223 +3,14 @@
 
 import argparse
 import glob
-import gzip
 import random
-import re
 import sys
 
-CELL_RE = re.compile(r"^\s*(\w+)\s+(\\\S+|\w+)\s*\((.*?)\);", re.S | re.M)
-PIN_RE = re.compile(r"\.(\w+)\(([^()]*)\)")
-PORT_RE = re.compile(r"^\s*(input|output)\s+(\[\d+:\d+\]\s*)?(\\\S+|\w+)\s*;", re.M)
-
-
-def clean(name):
-    name = name.strip()
-    return name[1:] if name.startswith("\\") else name
-
-
-def connections_of(pins):
-    """Pin to net, with a bus pin's concatenation spread over its bits, most significant first"""
-    connections = {}
-    for pin, expression in PIN_RE.findall(pins):
-        expression = expression.strip()
-        if expression.startswith("{"):
-            nets = [clean(net) for net in expression.strip("{}").split(",")]
-            for index, net in enumerate(nets):
-                connections[f"{pin}[{len(nets) - 1 - index}]"] = net
-        elif expression:
-            connections[pin] = clean(expression)
-    return connections
+from netlist_logic import Library, Netlist
 
 
 def sed_escape(text):
     return "".join("\\" + c if c in ".[]$*^\\/+?(){}|" else c for c in text)
-
-
-def register_name(instance):
-    """A register's name without the suffix that synthesis appends to its cell type"""
-    return re.sub(r"\$_\w+$", "", instance)
-
-
-class Library:
-    """Output functions of the kit's combinational cells, and the pins of its sequential ones"""
-
-    def __init__(self, paths):
-        self.functions = {}
-        self.outputs = {}
-        self.sequential = set()
-        for path in paths:
-            opener = gzip.open if path.endswith(".gz") else open
-            with opener(path, "rt") as channel:
-                self.read(channel.read())
-        if not self.outputs:
-            sys.exit("eco_cones: no cells read from the Liberty files")
-
-    def read(self, text):
-        for cell in re.finditer(r"^\s*cell\s*\(\s*\"?(\w+)\"?\s*\)\s*\{", text, re.M):
-            name = cell.group(1)
-            end = text.find("\n  cell (", cell.end())
-            body = text[cell.end(): end if end > 0 else len(text)]
-            if re.search(r"^\s*(ff|latch|clock_gating_integrated_cell)\b", body, re.M):
-                self.sequential.add(name)
-            outputs = set()
-            for pin in re.finditer(r"^\s*pin\s*\(\s*\"?(\w+)\"?\s*\)\s*\{(.*?)^\s{4}\}", body, re.M | re.S):
-                if re.search(r"direction\s*:\s*output", pin.group(2)):
-                    outputs.add(pin.group(1))
-                    function = re.search(r"^\s*function\s*:\s*\"([^\"]*)\"", pin.group(2), re.M)
-                    if function and name not in self.sequential:
-                        self.functions[(name, pin.group(1))] = compile_function(function.group(1))
-            self.outputs[name] = outputs
-
-    def read_lef(self, text):
-        for macro in re.finditer(r"^MACRO\s+(\S+)(.*?)^END\s+\1", text, re.M | re.S):
-            outputs = set()
-            for pin in re.finditer(r"^\s*PIN\s+(\S+)(.*?)^\s*END\s+\1", macro.group(2), re.M | re.S):
-                if re.search(r"DIRECTION\s+OUTPUT", pin.group(2)):
-                    outputs.add(pin.group(1))
-            self.outputs.setdefault(macro.group(1), outputs)
-
-
-def compile_function(text):
-    expression = text.replace("!", "~").replace("*", "&").replace("+", "|")
-    names = sorted(set(re.findall(r"[A-Za-z_]\w*", expression)))
-    return names, eval(f"lambda {', '.join(names)}: {expression}" if names else f"lambda: {expression}")
-
-
-class Netlist:
-    def __init__(self, path, library):
-        self.library = library
-        text = open(path).read()
-        module = re.search(r"^module\s+\w+\s*\((.*?)\);(.*?)^endmodule", text, re.S | re.M)
-        if not module:
-            sys.exit(f"eco_cones: no module in {path}")
-        body = module.group(2)
-        self.inputs = {clean(m.group(3)) for m in PORT_RE.finditer(body) if m.group(1) == "input"}
-        self.cells = {}
-        for match in CELL_RE.finditer(body):
-            master, name, pins = match.group(1), clean(match.group(2)), match.group(3)
-            if master in ("input", "output", "wire", "assign"):
-                continue
-            self.cells[name] = (master, connections_of(pins))
-        if not self.cells:
-            sys.exit(f"eco_cones: no cells read from {path}")
-        self.driver = {}
-        for name, (master, connections) in self.cells.items():
-            for pin in self.output_pins(master, connections):
-                self.driver[connections[pin]] = (name, pin)
-        self.values = {}
-
-    def output_pins(self, master, connections):
-        if not connections:
-            return []
-        if master not in self.library.outputs:
-            sys.exit(f"eco_cones: FAIL no Liberty or LEF view of {master}")
-        return [pin for pin in connections if re.sub(r"\[\d+\]$", "", pin) in self.library.outputs[master]
-                or pin in self.library.outputs[master]]
-
-    def is_register(self, name):
-        return self.cells[name][0] in self.library.sequential and "D" in self.cells[name][1]
-
-    def registers(self):
-        return {register_name(name): name for name in self.cells if self.is_register(name)}
-
-    def boundary(self, net):
-        """Key of a net where a cone stops, or None for a net driven by a combinational cell"""
-        if net in ("1'b0", "1'b1"):
-            return "constant " + net[-1]
-        if net not in self.driver:
-            base = re.sub(r"\[\d+\]$", "", net)
-            return "port " + net if net in self.inputs or base in self.inputs else "undriven " + net
-        name, pin = self.driver[net]
-        master = self.cells[name][0]
-        if (master, pin) in self.library.functions:
-            return None
-        if master in self.library.sequential:
-            return f"register {register_name(name)} {pin}"
-        return f"macro {name} {pin}"
-
-    def value(self, net, stimulus):
-        """Bits of a net under the stimulus, which maps each boundary key to its bits"""
-        stack = [net]
-        while stack:
-            top = stack[-1]
-            if top in self.values:
-                stack.pop()
-                continue
-            key = self.boundary(top)
-            if key is not None:
-                self.values[top] = stimulus(key)
-                stack.pop()
-                continue
-            name, pin = self.driver[top]
-            master, connections = self.cells[name]
-            names, function = self.library.functions[(master, pin)]
-            waiting = [connections[n] for n in names if connections[n] not in self.values]
-            if waiting:
-                stack.extend(waiting)
-                continue
-            self.values[top] = function(*(self.values[connections[n]] for n in names)) & MASK
-            stack.pop()
-        return self.values[net]
-
-    def support(self, net):
-        """Boundary keys of the cone that drives a net"""
-        keys, seen, stack = set(), set(), [net]
-        while stack:
-            current = stack.pop()
-            if current in seen:
-                continue
-            seen.add(current)
-            key = self.boundary(current)
-            if key is not None:
-                keys.add(key)
-                continue
-            name, pin = self.driver[current]
-            master, connections = self.cells[name]
-            stack.extend(connections[n] for n in self.library.functions[(master, pin)][0])
-        return keys
-
-    def evaluate(self, net, assignment, mask):
-        """Bits of a net with its boundary keys set by an assignment, without the random states' cache"""
-        values = {}
-        stack = [net]
-        while stack:
-            top = stack[-1]
-            if top in values:
-                stack.pop()
-                continue
-            key = self.boundary(top)
-            if key is not None:
-                if key.startswith("constant "):
-                    values[top] = mask if key.endswith("1") else 0
-                else:
-                    values[top] = assignment[key]
-                stack.pop()
-                continue
-            name, pin = self.driver[top]
-            master, connections = self.cells[name]
-            names, function = self.library.functions[(master, pin)]
-            waiting = [connections[n] for n in names if connections[n] not in values]
-            if waiting:
-                stack.extend(waiting)
-                continue
-            values[top] = function(*(values[connections[n]] for n in names)) & mask
-            stack.pop()
-        return values[net]
-
-    def cone(self, net, cells):
-        """Combinational cells of the cone that drives a net"""
-        stack = [net]
-        while stack:
-            current = stack.pop()
-            if self.boundary(current) is not None:
-                continue
-            name = self.driver[current][0]
-            if name in cells:
-                continue
-            cells.add(name)
-            master, connections = self.cells[name]
-            stack.extend(n for p, n in connections.items() if p not in self.library.outputs[master])
 
 
 def proved_equal(first, first_net, second, second_net, held):
@@ -241,7 +32,12 @@ def proved_equal(first, first_net, second, second_net, held):
             pattern |= pattern << width
             width *= 2
         assignment[key] = pattern
-    return first.evaluate(first_net, assignment, mask) == second.evaluate(second_net, assignment, mask)
+
+    def source(key):
+        if key.startswith("constant "):
+            return mask if key.endswith("1") else 0
+        return assignment[key]
+    return first.evaluate(first_net, source, mask, {}) == second.evaluate(second_net, source, mask, {})
 
 
 WIDTH = 8192
@@ -269,14 +65,14 @@ def main():
 
     paths = sorted({p for pattern in args.liberty for p in glob.glob(pattern)})
     print(f"eco_cones: reading {len(paths)} Liberty files")
-    library = Library(paths)
+    library = Library(paths, "eco_cones")
     for path in args.lef:
         library.read_lef(open(path).read())
 
     print(f"eco_cones: reading {args.routed}")
-    routed = Netlist(args.routed, library)
+    routed = Netlist(args.routed, library, "eco_cones")
     print(f"eco_cones: reading {args.new}")
-    new = Netlist(args.new, library)
+    new = Netlist(args.new, library, "eco_cones")
     routed_registers, new_registers = routed.registers(), new.registers()
     print(f"eco_cones: {len(routed.cells)} and {len(new.cells)} cells, "
           f"{len(routed_registers)} and {len(new_registers)} registers")
@@ -308,13 +104,21 @@ def main():
             bits[key] = (even & THIRDS[0]) | (sparse & THIRDS[1]) | (dense & THIRDS[2])
         return bits[key]
 
+    routed_values, new_values = {}, {}
+
+    def routed_value(net):
+        return routed.evaluate(net, stimulus, MASK, routed_values)
+
+    def new_value(net):
+        return new.evaluate(net, stimulus, MASK, new_values)
+
     changed = []
     for name in sorted(new_registers):
         routed_d = routed.cells[routed_registers[name]][1].get("D")
         new_d = new.cells[new_registers[name]][1].get("D")
         if routed_d is None or new_d is None:
             sys.exit(f"eco_cones: FAIL register {name} has no D pin")
-        if routed.value(routed_d, stimulus) != new.value(new_d, stimulus):
+        if routed_value(routed_d) != new_value(new_d):
             changed.append(name)
     print(f"eco_cones: {len(changed)} registers whose next state differs, over {WIDTH} random states")
     for name in changed:
@@ -336,10 +140,10 @@ def main():
         if pins == {"SI"}:
             scan_only.add(net)
     by_bits = {}
-    for net in list(routed.driver) + sorted(routed.inputs):
+    for net in list(routed.driver) + sorted(routed.ports):
         if net in scan_only:
             continue
-        by_bits.setdefault(routed.value(net, stimulus), []).append(net)
+        by_bits.setdefault(routed_value(net), []).append(net)
 
     # Walk the new cones back from the registers' inputs. A net whose bits some routed net carries is read from the
     # routed design, where the bits are varied enough to tell functions apart; the others get their cells.
@@ -354,7 +158,7 @@ def main():
         net = stack.pop()
         if net in references:
             continue
-        value = new.value(net, stimulus)
+        value = new_value(net)
         key = new.boundary(net)
         if (reliable(value) or key is not None) and value in by_bits:
             proved = [candidate for candidate in by_bits[value] if proved_equal(new, net, routed, candidate, held)]

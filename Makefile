@@ -220,6 +220,56 @@ signoff-own:
 		echo "own: make $$step, $$(date -u '+%T') UTC"; $(MAKE) --no-print-directory $$step || failed="$$failed $${step%% *}"; done; \
 		if [ -n "$$failed" ]; then echo "own: failed:$$failed"; exit 1; fi; echo "own: every check passed"
 
+# Hold the sources to release 1.2 as signed off: rtl/, tb/ and model/ must equal, file for file, the copy that its make
+# patched, and the synthesized lane must equal release 1.1's byte for byte, since release 1.2 changed only an assertion
+# in the lane. The top's netlist is not compared: its synthesis reads the lane's timing view, so it is proved equal to
+# the RTL instead (eq-final). Both comparisons read git history and fail without it.
+SOURCES_RELEASE := 9c89c5e
+SOURCES_PATCHES := eco/rtl.patch eco/test.patch
+SOURCES_LANE_RELEASE := 892652c
+# Files that a later reviewed change may alter. rtl/lane_ebuf.sv: the occupancy assertion is quiet during a late start
+# that the elastic buffer absorbs (review row S5).
+SOURCES_ALLOWED := rtl/lane_ebuf.sv
+SOURCES_WORK := build/check_sources
+check_sources = scripts/check_sources.sh --release $(SOURCES_RELEASE) --checkout $(1) --work $(2) \
+	$(foreach file,$(SOURCES_ALLOWED),--allow $(file)) $(SOURCES_PATCHES)
+lane_same = if cmp -s $(1) $(2); then echo "check-sources: $(1) equals $(2), $$(wc -l < $(1)) lines"; \
+	else echo "check-sources: FAIL $(1) differs from $(2):"; diff $(2) $(1) | head -20; false; fi
+
+.PHONY: check-sources check-sources-files check-sources-lane check-sources-fault
+check-sources: check-sources-files check-sources-lane
+check-sources-files:
+	@$(call check_sources,.,$(SOURCES_WORK)/patched)
+
+# Synthesize release 1.1's lane with its own make in an extracted tree, on the same number of threads
+SOURCES_LANE_TREE := $(SOURCES_WORK)/lane_$(SOURCES_LANE_RELEASE)
+check-sources-lane: $(LANE)/synth/synth.v
+	@git rev-parse --verify -q $(SOURCES_LANE_RELEASE)^{commit} > /dev/null \
+		|| { echo "check-sources: FAIL git history is missing: commit $(SOURCES_LANE_RELEASE) is not in this clone"; exit 1; }
+	@rm -rf $(SOURCES_LANE_TREE)
+	@mkdir -p $(SOURCES_LANE_TREE)
+	@git archive $(SOURCES_LANE_RELEASE) | tar -x -C $(SOURCES_LANE_TREE)
+	@echo "check-sources: synthesis of $(SOURCES_LANE_RELEASE)'s lane in $(SOURCES_LANE_TREE), start $$(date -u +%T)"
+	@cd $(SOURCES_LANE_TREE) && env -u MAKEFLAGS -u MFLAGS -u MAKELEVEL $(MAKE) --no-print-directory synth-lane THREADS=$(THREADS) \
+		> ../lane_$(SOURCES_LANE_RELEASE).log 2>&1 || { tail -20 ../lane_$(SOURCES_LANE_RELEASE).log; exit 1; }
+	@$(call lane_same,$(LANE)/synth/synth.v,$(SOURCES_LANE_TREE)/$(LANE)/synth/synth.v)
+
+# Show both comparisons failing: a scratch copy of the sources with one line of rtl/top_ahb.sv changed, and a copy of
+# the lane's netlist with one cell's drive strength changed
+check-sources-fault: check-sources-lane
+	@rm -rf $(SOURCES_WORK)/fault
+	@mkdir -p $(SOURCES_WORK)/fault/checkout
+	@cp -r rtl tb model $(SOURCES_WORK)/fault/checkout/
+	@sed -i '0,/^endmodule/s//\/\/ changed\n&/' $(SOURCES_WORK)/fault/checkout/rtl/top_ahb.sv
+	@! $(call check_sources,$(SOURCES_WORK)/fault/checkout,$(SOURCES_WORK)/fault/patched) > $(SOURCES_WORK)/fault/files.log 2>&1
+	@grep "FAIL" $(SOURCES_WORK)/fault/files.log
+	@grep -q "^check_sources: FAIL rtl/top_ahb.sv differs" $(SOURCES_WORK)/fault/files.log
+	@echo "check-sources-fault: the file comparison failed on the changed line, as it must"
+	@sed '0,/^ *INVx1_ASAP7_75t_L /s//  INVx2_ASAP7_75t_L /' $(LANE)/synth/synth.v > $(SOURCES_WORK)/fault/synth.v
+	@! cmp -s $(LANE)/synth/synth.v $(SOURCES_WORK)/fault/synth.v || { echo "check-sources-fault: no cell to change"; exit 1; }
+	@! ( $(call lane_same,$(SOURCES_WORK)/fault/synth.v,$(SOURCES_LANE_TREE)/$(LANE)/synth/synth.v) )
+	@echo "check-sources-fault: the lane comparison failed on the changed cell, as it must"
+
 # Own reports of the routed lane with its parasitics: converter clock and capture window, core clock, cells and layers.
 # A report is kept only when it passes; the log beside it holds what a failing one printed.
 LANE_REPORTS := $(foreach corner,SS FF,$(LANE)/reports/converter_$(corner).txt $(LANE)/reports/core_clock_$(corner).txt) \

@@ -3,7 +3,6 @@
 include tools/tools.mk
 -include tools/sim.mk
 -include tools/checks.mk
-include tools/eco.mk
 .DEFAULT_GOAL := ci
 
 LANE := build/ulc_lane
@@ -18,9 +17,9 @@ LANE_FLOW := flow/lane/settings.tcl $(sort $(wildcard flow/common/*.tcl))
 LANE_LIB := $(LANE)/abstract/ulc_lane_SS.lib
 TAPS_RANGE := 3 4 5 6
 
-# The routed top that the own checks judge: release 1.1's layout in $(TOP) by default, or an ECO'd copy of it such as
-# build/ulc_top_eco, which keeps the floorplan, the scan chain list and the lane of $(TOP) and $(LANE). Its proof reads
-# the RTL folder and the synthesis stages named below, for an ECO its patched RTL and the synthesis of that.
+# The routed top that the own checks judge: $(TOP) by default, or an ECO'd copy of it such as build/ulc_top_eco, which
+# keeps the floorplan, the scan chain list and the lane of $(TOP) and $(LANE). Its proof reads the RTL folder and the
+# synthesis stages named below, for an ECO its patched RTL and the synthesis of that.
 TOP_SHIPPED ?= $(TOP)
 TOP_SHIPPED_RTL ?= rtl
 TOP_SHIPPED_STAGES ?= $(TOP)/synth/stages
@@ -184,33 +183,26 @@ SIGNOFF_FLAGS ?=
 signoff-lane: $(LANE)/final.gds $(LANE)/synth/synth.v
 	signoff run signoff/ulc_lane.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/ulc_lane
 
-# Rebuild release 1.1's databases of both levels, which are the ECO's start, run release 1.2's ECO on them, sign off
-# what ships (the lane and the ECO'd top) each whole, and run the project's own checks on it beside them. Release 1.1's
-# own top is not signed off again. The top's run waits for the lane's, whose report it reads. Every step runs even when
-# an earlier one fails, and the target fails at the end if any did.
-OWN_STEPS := eco-sim eco-designs-check lane-reports top-reports check-floorplan check-floorplan-top check-fourstate \
+# Rebuild both levels from RTL to GDS, sign off each whole, the top after the lane, whose report it reads, and run the
+# project's own checks on what ships beside them. Every step runs even when an earlier one fails, and the target fails
+# at the end if any did. check-spares and sim-late-start cover the spare cells and the lane's late start.
+OWN_STEPS := check-sources lane-reports top-reports check-floorplan check-floorplan-top check-fourstate \
 	check-shift-enable check-shift-enable-top eq-final \
 	"check-scan-lane SCAN_LANE_NETLIST=$(LANE)/final.v" \
-	"check-scan-top SCAN_TOP_NETLIST=$(TOP_SHIPPED)/final.v SCAN_LANE_NETLIST=$(LANE)/final.v"
-# The shipped top of release 1.2 and the patched RTL that it is proved against, with the patched synthesis's hints and
-# its names for the changed registers, which keep release 1.1's instances in the routed top
-SHIPPED = TOP_SHIPPED=$(TOP_ECO) TOP_SHIPPED_RTL=$(ECO_SRC)/rtl TOP_SHIPPED_STAGES=$(ECO)/ulc_top/synth/stages \
-	TOP_SHIPPED_NAMES=$(TOP_ECO)/proof_names.sed
+	"check-scan-top SCAN_TOP_NETLIST=$(TOP)/final.v SCAN_LANE_NETLIST=$(LANE)/final.v" \
+	hold-classes-lane hold-classes-top check-spares sim-late-start
 .PHONY: signoff signoff-levels signoff-own
 signoff:
 	@echo "signoff: start $$(date -u '+%F %T') UTC, commit $$(git rev-parse --short HEAD), THREADS=$(THREADS), SIGNOFF_JOBS=$(SIGNOFF_JOBS)"
 	$(MAKE) --no-print-directory lane-handoff top-handoff
-	@echo "signoff: release 1.1's layout done $$(date -u '+%T') UTC"
-	$(MAKE) --no-print-directory eco-sources eco-synth
-	$(MAKE) --no-print-directory lane-eco top-eco
-	@echo "signoff: ECO done $$(date -u '+%T') UTC"
-	@status=0; $(MAKE) --no-print-directory -k -j 2 --output-sync=target signoff-levels signoff-own $(SHIPPED) || status=1; \
+	@echo "signoff: layout of both levels done $$(date -u '+%T') UTC"
+	@status=0; $(MAKE) --no-print-directory -k -j 2 --output-sync=target signoff-levels signoff-own || status=1; \
 		echo "signoff: end $$(date -u '+%F %T') UTC"; \
 		if [ $$status -ne 0 ]; then echo "signoff: a level's run or an own check failed"; exit 1; fi; \
 		echo "signoff: every step passed"
 
 signoff-levels:
-	@failed=""; for step in signoff-lane-eco signoff-top-eco; do \
+	@failed=""; for step in signoff-lane signoff-top; do \
 		echo "levels: make $$step, $$(date -u '+%T') UTC"; $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; done; \
 		if [ -n "$$failed" ]; then echo "levels: failed:$$failed"; exit 1; fi; echo "levels: both runs passed"
 

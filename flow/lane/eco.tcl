@@ -1,13 +1,12 @@
-# Lane ECO of release 1.2: no gate changes, so the routed lane is written out as it is
+# Lane ECO without gate changes: the routed lane written out again
 
-set lane_build $::env(LANE_BUILD)
 set eco_build $::env(ECO_BUILD)
 source [file join [file dirname [file dirname [info script]]] common/platform.tcl]
 
-# Read release 1.1's routed lane from its DEF, the view that sign-off's frozen check starts from. Written from its
-# own database, the DEF would equal that view byte for byte, which the check refuses as a start; read back, it lists the
+# Read the released lane from its DEF, the view that sign-off's frozen check starts from. Written from its own
+# database, the DEF would equal that view byte for byte, which the check refuses as a start; read back, it lists the
 # converter capture region's cells in another order.
-read_def $lane_build/final.def
+read_def $::env(ECO_LANE_START)/final.def
 
 # Write the shipped lane's DEF
 set block [ord::get_db_block]

@@ -1,7 +1,6 @@
 # Top ECO: new cones placed in the filler gaps and routed globally
 
 set flow_dir [file dirname [file dirname [info script]]]
-set build $::env(TOP_BUILD)
 set eco_build $::env(ECO_BUILD)
 source $flow_dir/top/settings.tcl
 set timing_corners $top_timing_corners
@@ -11,7 +10,7 @@ source $flow_dir/common/constraints.tcl
 source $flow_dir/common/checks.tcl
 source $flow_dir/top/eco.tcl
 
-read_db $build/recover.odb
+read_db $::env(ECO_START)/recover.odb
 set ::clock_tree_built 1
 read_top_mode_constraints $::env(TOP_SDC) $::env(TOP_SHIFT_SDC) $top_timing_corners
 source $platform/setRC.tcl
@@ -40,7 +39,7 @@ puts "eco: [llength $locked] placed cells locked"
 
 # Estimate the release on its global routes, the reference for the ECO's figures below
 estimate_parasitics -global_routing
-report_scene_slack eco_global_route "release 1.1, estimated on the global routes, "
+report_scene_slack eco_global_route "start, estimated on the global routes, "
 
 # Start the incremental global route on the release's routes
 global_route -start_incremental
@@ -50,12 +49,12 @@ set centre [registers_centre $loads]
 lassign [create_cones $description $centre] created touched
 puts "eco: [llength $created] cells added, [llength $touched] nets new or with changed pins"
 
-# Delay the converter resets of lanes 6 and 7 in shift mode. Timed flat at FF, the tester's input reaches the first
-# stage of lane 7's reset synchronizer 0.8 ps inside its hold time and lane 6's with 2.0 ps to spare, since their
-# core clock leaves arrive latest, so each gets one buffer beside its lane pin.
+# Put one hold buffer beside each pin that ECO_BUFFER_PINS names (INST/PIN), for a hold miss that flat timing finds
+# only across the hierarchy, where the top's own repair does not see it
 set targets {}
-foreach lane {6 7} {
-    lassign [buffer_pin u_lane$lane rx_rst_n $top_hold_buffer] buffer net old target
+foreach item $::env(ECO_BUFFER_PINS) {
+    lassign [split $item /] inst_name pin_name
+    lassign [buffer_pin $inst_name $pin_name $top_hold_buffer] buffer net old target
     lappend created $buffer
     lappend touched $net $old
     dict set targets [$buffer getName] $target

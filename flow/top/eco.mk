@@ -1,5 +1,12 @@
 # Functional ECO on a released routed top and lane
 
+# A later change runs these stages on the routed databases of the release that ships. Its RTL and test changes are
+# patches in eco/, which make eco-synth ECO_PATCHES=... applies to a copy and synthesizes. make top-eco then takes that
+# release's routed top folder and the copy's top netlist (build/eco/ulc_top/synth/synth.v), brings in the cones of the
+# changed registers as new cells in the filler gaps, and routes the changed nets again. The change signs off with a
+# configuration of its own that holds the rest of the layout in a [frozen] table. A metal-only change, which rewires
+# spare cells with every other net held as fixed special wiring, is not scripted here.
+
 # ECO_START names the folder of the routed top that the change starts from, as make top-final leaves it (recover.odb,
 # final.v and synth/synth.v), and ECO_SYNTH the top's netlist synthesized from the changed sources. ECO_LANE_START
 # names the routed lane's folder (final.def). None of them has a default.

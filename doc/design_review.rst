@@ -12,9 +12,9 @@ R17. R18 to R22 come from a later reading of the plan that worked through
 stale data, lost words, scan and short resets. Every fix of R1 to R16 and R18
 to R22 is in the specification and plan, that of R17 is in the top's
 floorplan script, and those of R18 to R22 are in the RTL too. R23 and R24 are
-the changes of release 1.2, whose RTL and test changes are the patches in
-``eco/``. Their runs use the testbench with the test patch applied, on the RTL
-with the RTL patch applied.
+the changes of release 1.2, whose RTL and test changes were patches in
+``eco/`` at commit ``9c89c5e`` and are now in the sources, which ``make
+check-sources`` holds to that patched copy.
 
 The last column names the testbench run (``test=NAME``) or the flow run that
 shows the fix holds, and says where it stands. "Run" means it has run and

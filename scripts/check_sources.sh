@@ -1,6 +1,5 @@
 #!/bin/bash
 # Sources against a release's patched copy
-#   check_sources.sh --release REV --checkout DIR --work DIR [--allow FILE]... PATCH...
 
 set -u
 release=""

@@ -9,7 +9,7 @@ later change, with their start and the new synthesis given to make
 (``ECO_START``, ``ECO_SYNTH``, ``ECO_LANE_START``), and the code that they
 repeated was merged. Every run below used copies of release 1.1's routed top
 and release 1.2's ECO'd top from an earlier build, or the build itself where
-nothing was written into it, with THREADS=4. Run eco-place-1 read the lane's
+nothing was written into it, with THREADS=4. Run eco-path-1 read the lane's
 views from a lane laid out again from the current sources.
 
 Merged code
@@ -59,9 +59,15 @@ cones-merge-1       both scripts before and after the merge on      identical
                     release 1.1's routed and synthesized top and
                     the top synthesized again from the current RTL
                     with release 1.1's lane view
-eco-place-1         ``make top-eco-global-route`` with the new      identical
-                    make variables: cells added, fillers removed,
-                    nets rerouted
+eco-path-1          ``make eco-cones top-eco-final`` with the new   identical
+                    make variables (release 1.1's top, the top      to release
+                    synthesized again, ``u_ahb.ctrl_lane_en``, the  1.2's
+                    reset pins of lanes 6 and 7): cones, cells
+                    added, fillers removed, nets rerouted,
+                    ``final.v``, ``final.def``, SPEF
+lane-eco-1          ``make lane-eco`` on release 1.1's lane         identical
+                    against release 1.2's lane DEF                  to release
+                                                                    1.2's
 check-sources-1     ``make check-sources`` and                      pass; the
                     ``make check-sources-fault``                    faults fail
 =================== =============================================== ==========
@@ -77,8 +83,7 @@ netlist equals release 1.1's (249,741 lines).
    check_sources: PASS 45 files in rtl tb model equal the patched copy of 9c89c5e, but for those allowed
    check-sources: build/ulc_lane/synth/synth.v equals build/check_sources/lane_892652c/build/ulc_lane/synth/synth.v, 249741 lines
 
-Not run: the ECO's detailed route and the hand-off stages of an ECO'd top
-with the new variables, a whole ``make signoff`` (its own checks
+Not run: the GDS and hand-off views of an ECO'd top, a whole ``make signoff`` (its own checks
 ``check-spares`` and ``sim-late-start`` come from other branches), and the
 long flow of release 1.2 from its commit. That commit's tree was checked by
 ``make -n signoff``, ``make eco-sources`` (both patches apply) and

@@ -215,7 +215,7 @@ signoff-own:
 # Hold the sources to release 1.2 as signed off: rtl/, tb/ and model/ must equal, file for file, the copy that its make
 # patched, and the synthesized lane must equal release 1.1's byte for byte, since release 1.2 changed only an assertion
 # in the lane. The top's netlist is not compared: its synthesis reads the lane's timing view, so it is proved equal to
-# the RTL instead (eq-final). Both comparisons read git history and fail without it.
+# the RTL instead (eq-final, review row S6). Both comparisons read git history and fail without it.
 SOURCES_RELEASE := 9c89c5e
 SOURCES_PATCHES := eco/rtl.patch eco/test.patch
 SOURCES_LANE_RELEASE := 892652c

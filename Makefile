@@ -254,6 +254,34 @@ lane-reports-fault: $(LANE)/final.def $(LANE_SPEF)
 	sed -E '/^COMPONENTS/,/^END COMPONENTS/s/_ASAP7_75t_L /_ASAP7_75t_SL /' $(LANE)/final.def > $(LANE)/reports/fault_layout.def
 	$(call expect_failure,$(call lane_layout_report,$(LANE)/reports/fault_layout.def),layout,FAIL SLVT share)
 
+# Report the spares of both routed levels: count by kind and clock, farthest distance to each kind, ties, scan chains,
+# share of the cells, and at the top release 1.2's change mapped onto spares. A report is kept only when it passes.
+.PHONY: check-spares spare-report-lane spare-report-top spare-report-fault
+spare_report = SPARE_LEVEL=$(1) SPARE_DEF=$(2) SPARE_LANE_LEF=$(3) openroad -no_splash -exit scripts/spare_report.tcl
+keep_spare_report = @mkdir -p $(@D); rm -f $@; $(1) > $@.log 2>&1; status=$$?; grep "^spares:" $@.log; \
+	if [ $$status -eq 0 ]; then grep "^spares:" $@.log > $@; else false; fi
+check-spares: spare-report-lane spare-report-top
+spare-report-lane: $(LANE)/reports/spares.txt
+$(LANE)/reports/spares.txt: $(LANE)/final.def scripts/spare_report.tcl
+	$(call keep_spare_report,$(call spare_report,lane,$(LANE)/final.def))
+spare-report-top: $(TOP)/reports/spares.txt
+$(TOP)/reports/spares.txt: $(TOP)/final.def $(LANE)/abstract/ulc_lane.lef scripts/spare_report.tcl
+	$(call keep_spare_report,$(call spare_report,top,$(TOP)/final.def,$(LANE)/abstract/ulc_lane.lef))
+
+# Show the spare report failing on a missing layout and on a copy of the routed lane with the tie taken off one
+# AOI22's input
+SPARE_FAULT := $(LANE)/reports/spare_fault
+spare-report-fault: $(LANE)/final.def scripts/spare_report.tcl
+	@mkdir -p $(SPARE_FAULT)
+	! $(call spare_report,lane,$(LANE)/missing.def) > $(SPARE_FAULT)/missing.log 2>&1
+	grep -q "^spares: missing input" $(SPARE_FAULT)/missing.log && echo "spare-report-fault: missing layout failed as it must"
+	sed -E '/^NETS /,/^END NETS/{0,/\( spare_[0-9]+_aoi22[0-9]+ A1 \)/s///}' $(LANE)/final.def > $(SPARE_FAULT)/untied.def
+	! cmp -s $(LANE)/final.def $(SPARE_FAULT)/untied.def
+	! $(call spare_report,lane,$(SPARE_FAULT)/untied.def) > $(SPARE_FAULT)/untied.log 2>&1
+	@grep -E "^spares: (FAIL|untied)" $(SPARE_FAULT)/untied.log
+	grep -q "^spares: FAIL spare inputs on a tie cell" $(SPARE_FAULT)/untied.log \
+		&& echo "spare-report-fault: untied AOI22 input failed as it must"
+
 # Count the scan links of both routed levels by clock leaf, with the hold buffers on them
 .PHONY: scan-links scan-links-fault
 scan_links_report = LINKS_DEF=$(1) LINKS_LEF="$(2)" openroad -no_splash -exit scripts/scan_links.tcl

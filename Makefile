@@ -275,7 +275,7 @@ spare-report-fault: $(LANE)/final.def scripts/spare_report.tcl
 	@mkdir -p $(SPARE_FAULT)
 	! $(call spare_report,lane,$(LANE)/missing.def) > $(SPARE_FAULT)/missing.log 2>&1
 	grep -q "^spares: missing input" $(SPARE_FAULT)/missing.log && echo "spare-report-fault: missing layout failed as it must"
-	sed -E '/^NETS /,/^END NETS/{0,/\( spare_[0-9]+_aoi22[0-9]+ A1 \)/s///}' $(LANE)/final.def > $(SPARE_FAULT)/untied.def
+	sed -E '/^NETS /,/^END NETS/{0,/\( spare_[0-9]+_aoi22_?[0-9]+ A1 \)/s///}' $(LANE)/final.def > $(SPARE_FAULT)/untied.def
 	! cmp -s $(LANE)/final.def $(SPARE_FAULT)/untied.def
 	! $(call spare_report,lane,$(SPARE_FAULT)/untied.def) > $(SPARE_FAULT)/untied.log 2>&1
 	@grep -E "^spares: (FAIL|untied)" $(SPARE_FAULT)/untied.log

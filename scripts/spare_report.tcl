@@ -101,7 +101,8 @@ foreach inst [$block getInsts] {
     incr basis
     set name [$inst getName]
     if {[string match spare_* $name]} {
-        if {![regexp {^spare_(\d+)_(aoi22|oai22|inv|nand2|nor2|xor2|buf|flop|tie)(\d+)$} $name -> group kind index]} {
+        # Take spare_<group>_<kind><index>, with or without an underscore ahead of the index
+        if {![regexp {^spare_(\d+)_(aoi22|oai22|inv|nand2|nor2|xor2|buf|flop|tie)_?(\d+)$} $name -> group kind index]} {
             report_fail "unparsed spare name $name ($master_name)"
         }
         set master_kind [kind_of_master $master_name]

@@ -386,10 +386,16 @@ TOP_PLACED := $(if $(filter $(TOP),$(TOP_SHIPPED)),$(TOP)/place,$(TOP_SHIPPED)/f
 check-floorplan-top: $(if $(filter $(TOP),$(TOP_SHIPPED)),$(TOP)/place.odb,$(TOP_SHIPPED)/final.def)
 	python3 scripts/check_floorplan.py --level top --settings flow/top/settings.tcl --lef $(LANE)/abstract/ulc_lane.lef $(TOP_PLACED).def
 
-# Show the floorplan check failing on a copy of the placed lane with one pin moved to the wrong edge
+# Show the floorplan check failing on copies of the placed lane with one pin moved to the wrong edge, and with one
+# spare AOI22 input taken off its tie cell
 check-floorplan-fault: $(LANE)/place.odb
 	python3 scripts/check_floorplan.py --move-pin rx_clk --write $(LANE)/place_moved_pin.def $(LANE)/place.def
 	! python3 scripts/check_floorplan.py --level lane --settings flow/lane/settings.tcl $(LANE)/place_moved_pin.def
+	python3 scripts/check_floorplan.py --untie-spare --write $(LANE)/place_untied_spare.def $(LANE)/place.def
+	@python3 scripts/check_floorplan.py --level lane --settings flow/lane/settings.tcl $(LANE)/place_untied_spare.def \
+		> $(LANE)/place_untied_spare.log; status=$$?; grep "FAIL" $(LANE)/place_untied_spare.log; \
+		test $$status -ne 0 && grep -q "FAIL spare ties" $(LANE)/place_untied_spare.log \
+		&& echo "check-floorplan-fault: the untied spare input failed as it must"
 
 # Prove the placed lane netlist equal to the RTL, with scan_en held low. The scan outputs come off the reference, where
 # the RTL ties them low, and off a copy of the netlist, where the chains drive them.

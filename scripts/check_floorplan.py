@@ -11,6 +11,10 @@ PLATFORM = Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow")) / "platforms" / "
 CELL_LEFS = ["asap7sc7p5t_28_L_1x_220121a.lef", "asap7sc7p5t_28_SL_1x_220121a.lef", "asap7sc7p5t_28_R_1x_220121a.lef"]
 SRAMS = ("fakeram7_2048x39", "fakeram_256x128", "fakeram7_128x64")
 SRAM_ORIENTATIONS = ("N", "FN")  # R0 and MY
+# Spare kinds by master cell, and the gates of one group
+SPARE_MASTERS = {"aoi22": r"AOI22x", "oai22": r"OAI22x", "inv": r"INVx", "nand2": r"NAND2x", "nor2": r"NOR2x",
+                 "xor2": r"XOR2x", "buf": r"BUFx", "flop": r"SDFHx", "tie": r"TIE(LO|HI)x"}
+SPARE_GROUP = {"aoi22": 4, "oai22": 4, "inv": 4, "nand2": 2, "nor2": 2, "xor2": 1, "buf": 1}
 LAYERS = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9", "Pad"]
 
 # Targets of the specification, by level; pins go by the longest prefix that matches
@@ -77,6 +81,24 @@ def read_lef_sizes(paths):
             elif words[:1] == ["END"] and macro and words[1:2] == [macro]:
                 macro = None
     return sizes, types
+
+
+def read_lef_pins(paths):
+    """The direction of every pin of every macro."""
+    pins, macro, pin = {}, None, None
+    for path in paths:
+        for line in Path(path).read_text(errors="replace").splitlines():
+            words = line.split()
+            if words[:1] == ["MACRO"]:
+                macro, pin = words[1], None
+                pins[macro] = {}
+            elif macro and words[:1] == ["PIN"]:
+                pin = words[1]
+            elif macro and pin and words[:1] == ["DIRECTION"]:
+                pins[macro][pin] = words[1]
+            elif words[:1] == ["END"] and macro and words[1:2] == [macro]:
+                macro = None
+    return pins
 
 
 class Def:
@@ -239,7 +261,7 @@ def scan(check, design, level):
                 driven_si[component] = net
     if not driven_si:
         check.note("scan chains", "not stitched yet, every scan input is open")
-        return
+        return []
     loads = {}
     for net, pins in design.nets.items():
         for component, pin in pins:
@@ -261,22 +283,137 @@ def scan(check, design, level):
                     pending.append(net_of_y.get(component))
         return [(component, pin) for current in nets for component, pin in loads.get(current, [])]
 
-    chains, on_chain = 0, set()
+    chains, on_chain, orders = 0, set(), []
     for net, pins in design.nets.items():
         if not any(component == "PIN" and pin.startswith("scan_in") for component, pin in pins):
             continue
         current = net
+        order = []
         while True:
             following = [component for component, pin in reached(current) if pin == "SI" and component not in on_chain]
             if not following:
                 break
             on_chain.add(following[0])
+            order.append(following[0])
             current = net_of_qn.get(following[0])
         if any(component == "PIN" and pin.startswith("scan_out") for component, pin in reached(current)):
             chains += 1
+            orders.append(order)
     missing = scan_flops - on_chain
     check.result("scan chains", chains == TARGETS[level]["scan_chains"] and not missing,
                  f"{chains} chains from scan_in to scan_out (wanted {TARGETS[level]['scan_chains']}), {len(missing)} scan flops on none")
+    return orders
+
+
+def spares(check, design, pins, types, orders):
+    """Spare groups: present with every kind, tied, and their flops on the chain of their clock."""
+    found, unparsed = {}, []
+    basis = 0
+    for name, component in design.components.items():
+        master = component["master"]
+        kind_of_cell = types.get(master, "")
+        if kind_of_cell.startswith(("BLOCK", "CORE WELLTAP", "CORE SPACER", "ENDCAP")) or master.startswith(("TAPCELL", "FILLER", "DECAP")):
+            continue
+        basis += 1
+        if not name.startswith("spare_"):
+            continue
+        match = re.fullmatch(r"spare_(\d+)_(aoi22|oai22|inv|nand2|nor2|xor2|buf|flop|tie)_?(\d+)", name)
+        kind = next((kind for kind, pattern in SPARE_MASTERS.items() if re.match(pattern, master)), None)
+        if not match or match[2] != kind:
+            unparsed.append(f"{name} ({master})")
+            continue
+        found[name] = (int(match[1]), kind)
+    if not found:
+        check.result("spares", False, "no spare cells (spare_*) in the layout")
+        return
+    counts = {kind: sum(1 for _, spare_kind in found.values() if spare_kind == kind) for kind in SPARE_MASTERS}
+    groups = {}
+    for group, kind in found.values():
+        groups.setdefault(group, {}).setdefault(kind, 0)
+        groups[group][kind] += 1
+    wrong = [group for group, contents in groups.items()
+             if any(contents.get(kind, 0) != count for kind, count in SPARE_GROUP.items())
+             or contents.get("flop", 0) not in (0, 2) or not contents.get("tie")]
+    gate_only = sum(1 for contents in groups.values() if not contents.get("flop"))
+    share = 100.0 * len(found) / basis
+    check.result("spares", not unparsed and not wrong and all(counts.values()) and share < 1.0,
+                 f"{len(found)} in {len(groups)} groups ({gate_only} gate-only), "
+                 + ", ".join(f"{kind} {count}" for kind, count in counts.items())
+                 + f", {share:.2f}% of {basis} cells (under 1%)"
+                 + (f"; groups not as planned: {sorted(wrong)[:4]}" if wrong else "")
+                 + (f"; names or masters not understood: {', '.join(unparsed[:4])}" if unparsed else ""))
+
+    # Index the nets by pin, and find each net's driver
+    net_of, driver = {}, {}
+    for net, connections in design.nets.items():
+        for component, pin in connections:
+            net_of[(component, pin)] = net
+            if component == "PIN":
+                driver.setdefault(net, (component, pin))
+            elif pins.get(design.components.get(component, {}).get("master"), {}).get(pin) == "OUTPUT":
+                driver[net] = (component, pin)
+
+    def master_of(component):
+        return design.components.get(component, {}).get("master", "")
+
+    # Check the ties: each gate input and flop D on a tie cell's net, and each gate output open
+    untied, loaded, inputs = [], [], 0
+    for name, (group, kind) in found.items():
+        if kind == "tie":
+            continue
+        for pin, direction in pins.get(master_of(name), {}).items():
+            net = net_of.get((name, pin))
+            if direction == "INPUT" and (kind != "flop" or pin == "D"):
+                inputs += 1
+                source = driver.get(net, ("", ""))[0]
+                if not re.match(r"TIE(LO|HI)", master_of(source)):
+                    untied.append(f"{name}/{pin}")
+            elif direction == "OUTPUT" and kind != "flop" and net and len(design.nets[net]) > 1:
+                loaded.append(f"{name}/{pin}")
+    check.result("spare ties", not untied and not loaded,
+                 f"{inputs - len(untied)} of {inputs} inputs on a tie cell, {len(loaded)} gate outputs loaded"
+                 + (f": {', '.join((untied + loaded)[:4])}" if untied or loaded else ""))
+
+    # Follow a pin back through buffers, inverters and clock gates to its port
+    def port_of(component, pin):
+        net = net_of.get((component, pin))
+        for _ in range(1000):
+            if net is None or net not in driver:
+                return None
+            source, source_pin = driver[net]
+            if source == "PIN":
+                return source_pin
+            master = master_of(source)
+            if master.startswith("ICG"):
+                net = net_of.get((source, "CLK"))
+            elif re.match(r"(BUF|HB|INV|CKINV)", master):
+                net = net_of.get((source, "A"))
+            else:
+                return None
+        return None
+
+    # Check each spare flop's chain: on one, with the flops on either side in its clock domain
+    position = {flop: (index, place) for index, order in enumerate(orders) for place, flop in enumerate(order)}
+    flops = [name for name, (group, kind) in found.items() if kind == "flop"]
+    off = []
+    for name in flops:
+        if name not in position:
+            off.append(f"{name} on no chain")
+            continue
+        index, place = position[name]
+        clock = port_of(name, "CLK")
+        neighbours = orders[index][max(0, place - 1):place] + orders[index][place + 1:place + 2]
+        foreign = [flop for flop in neighbours if port_of(flop, "CLK") != clock]
+        if clock is None or foreign:
+            off.append(f"{name} on {clock} beside {', '.join(foreign) or 'no flop'}")
+    clocks = {}
+    for name in flops:
+        clock = re.sub(r"^rx\d+_clk$", "rx_clk", port_of(name, "CLK") or "no clock")
+        clocks[clock] = clocks.get(clock, 0) + 1
+    check.result("spare flops on chains", not off,
+                 f"{len(flops) - len(off)} of {len(flops)} on the chain of their clock ("
+                 + ", ".join(f"{clock} {count}" for clock, count in sorted(clocks.items())) + ")"
+                 + (f": {', '.join(off[:4])}" if off else ""))
 
 
 def layers(check, design, level, settings):
@@ -310,6 +447,17 @@ def move_pin(source, name, target):
     print(f"check_floorplan: wrote {target} with {name} moved from the {side} edge to the other side")
 
 
+def untie_spare(source, target):
+    """Write a copy of a DEF with the first spare AOI22's A1 input taken off its tie net, as a deliberately bad input."""
+    text = Path(source).read_text()
+    start, end = text.index("\nNETS "), text.index("\nEND NETS")
+    nets, count = re.subn(r"\(\s*spare_\d+_aoi22_?\d+\s+A1\s*\)", "", text[start:end], count=1)
+    if not count:
+        sys.exit(f"check_floorplan: no spare AOI22 input found in {source}")
+    Path(target).write_text(text[:start] + nets + text[end:])
+    print(f"check_floorplan: wrote {target} with one spare AOI22 input off its tie net")
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("def_file")
@@ -317,10 +465,14 @@ def main():
     parser.add_argument("--settings")
     parser.add_argument("--lef", action="append", default=[], help="views of hardened blocks")
     parser.add_argument("--move-pin", help="write a copy with this pin on the opposite edge")
+    parser.add_argument("--untie-spare", action="store_true", help="write a copy with one spare input untied")
     parser.add_argument("--write", help="the copy's path")
     args = parser.parse_args()
     if args.move_pin:
         move_pin(args.def_file, args.move_pin, args.write)
+        return 0
+    if args.untie_spare:
+        untie_spare(args.def_file, args.write)
         return 0
     if not (args.level and args.settings):
         parser.error("--level and --settings are needed")
@@ -337,7 +489,8 @@ def main():
     keepout(check, design, args.level, sizes)
     pin_sides(check, design, args.level, settings)
     macros(check, design)
-    scan(check, design, args.level)
+    orders = scan(check, design, args.level)
+    spares(check, design, read_lef_pins(lefs), types, orders)
     layers(check, design, args.level, settings)
     print(f"check_floorplan: {'FAIL' if check.failures else 'PASS'} with {check.failures} failures")
     return 1 if check.failures else 0

@@ -268,10 +268,12 @@ spare-report-top: $(TOP)/reports/spares.txt
 $(TOP)/reports/spares.txt: $(TOP)/final.def $(LANE)/abstract/ulc_lane.lef scripts/spare_report.tcl
 	$(call keep_spare_report,$(call spare_report,top,$(TOP)/final.def,$(LANE)/abstract/ulc_lane.lef))
 
-# Show the spare report failing on a missing layout and on a copy of the routed lane with the tie taken off one
-# AOI22's input
+# Show the spare report failing on a missing layout, on a copy of the routed lane with the tie taken off one AOI22's
+# input, and on a copy of the routed top with the spares within 40 um of the CTRL.lane_en registers moved away
 SPARE_FAULT := $(LANE)/reports/spare_fault
-spare-report-fault: $(LANE)/final.def scripts/spare_report.tcl
+SPARE_FAULT_TOP := $(TOP)/reports/spare_fault
+spare-report-fault: $(LANE)/final.def $(TOP)/final.def $(LANE)/abstract/ulc_lane.lef scripts/spare_report.tcl \
+	scripts/spare_fault.py
 	@mkdir -p $(SPARE_FAULT)
 	! $(call spare_report,lane,$(LANE)/missing.def) > $(SPARE_FAULT)/missing.log 2>&1
 	grep -q "^spares: missing input" $(SPARE_FAULT)/missing.log && echo "spare-report-fault: missing layout failed as it must"
@@ -281,6 +283,12 @@ spare-report-fault: $(LANE)/final.def scripts/spare_report.tcl
 	@grep -E "^spares: (FAIL|untied)" $(SPARE_FAULT)/untied.log
 	grep -q "^spares: FAIL spare inputs on a tie cell" $(SPARE_FAULT)/untied.log \
 		&& echo "spare-report-fault: untied AOI22 input failed as it must"
+	@mkdir -p $(SPARE_FAULT_TOP)
+	python3 scripts/spare_fault.py $(TOP)/final.def $(SPARE_FAULT_TOP)/moved.def
+	! $(call spare_report,top,$(SPARE_FAULT_TOP)/moved.def,$(LANE)/abstract/ulc_lane.lef) > $(SPARE_FAULT_TOP)/moved.log 2>&1
+	@grep -E "^spares: (FAIL|reference)" $(SPARE_FAULT_TOP)/moved.log
+	grep -q "^spares: FAIL reference change" $(SPARE_FAULT_TOP)/moved.log \
+		&& echo "spare-report-fault: the reference change without its spares failed as it must"
 
 # Count the scan links of both routed levels by clock leaf, with the hold buffers on them
 .PHONY: scan-links scan-links-fault

@@ -448,7 +448,7 @@ foreach item [lrange $off_chain 0 4] {
     report_line "off chain: $item"
 }
 
-# Index the spares of one kind in square buckets: {size buckets}
+# Index the spares of one kind in square buckets: {size buckets core_width core_height}
 proc spare_index {kind} {
     set points {}
     dict for {name spare} $::spares {

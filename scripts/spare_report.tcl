@@ -215,6 +215,25 @@ foreach group $gate_groups {
     }
 }
 report_figure "gate-only groups outside the south strip" [llength $outside] "0" [expr {![llength $outside]}]
+if {[llength $outside]} {
+    report_line "gate-only groups outside the strip: [join $outside {, }]"
+}
+
+# Check that no group with flops stands in the strip, which no top clock reaches
+set clocked {}
+foreach group $flop_groups {
+    dict for {name spare} $spares {
+        lassign $spare inst spare_group kind position
+        if {$spare_group == $group && [in_strip {*}$position]} {
+            lappend clocked $group
+            break
+        }
+    }
+}
+report_figure "groups with flops in the south strip" [llength $clocked] "0" [expr {![llength $clocked]}]
+if {[llength $clocked]} {
+    report_line "groups with flops in the strip: [join $clocked {, }]"
+}
 
 # Count the spares against the level's cells
 set spare_count [dict size $spares]

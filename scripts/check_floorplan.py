@@ -361,6 +361,8 @@ def spares(check, design, pins, types, orders):
     for name, (group, kind) in found.items():
         if kind == "tie":
             continue
+        if "INPUT" not in pins.get(master_of(name), {}).values():
+            untied.append(f"{name} (no input pin in the LEF)")
         for pin, direction in pins.get(master_of(name), {}).items():
             net = net_of.get((name, pin))
             if direction == "INPUT" and (kind != "flop" or pin == "D"):

@@ -343,6 +343,7 @@ set tie_nets {}
 dict for {name spare} $spares {
     lassign $spare inst group kind
     if {$kind eq "tie"} continue
+    set counted $inputs
     foreach iterm [$inst getITerms] {
         set pin [[$iterm getMTerm] getName]
         if {[$iterm isInputSignal] && ($kind ne "flop" || $pin eq "D")} {
@@ -362,6 +363,9 @@ dict for {name spare} $spares {
                 lappend loaded $name/$pin
             }
         }
+    }
+    if {$inputs == $counted} {
+        lappend untied "$name (no input pin)"
     }
 }
 set foreign {}

@@ -72,37 +72,39 @@ Results
 Run spares-scratch used a scratch input: spare groups added by hand in an
 OpenROAD session to the placed and routed DEFs of release 1.3's build without
 spares (13 groups in the lane, 20 in the top, two of them beside the
-registers). Runs spares-lane-1 and spares-top-1 read the first build of the
-layout flow with spare groups. The top's figures come from its routed DEF
-before Vt recovery, since its final DEF was not yet written.
+registers). Runs spares-lane-1 and spares-top-2 read the placed and final
+DEFs of the layout flow's first commit with spare groups. Run spares-top-1
+read an earlier build of that flow, with 22 groups in the top, from its routed
+DEF before Vt recovery.
 
 =========================================== ================= =================
-Figure                                      spares-lane-1     spares-top-1
+Figure                                      spares-lane-1     spares-top-2
 =========================================== ================= =================
-Groups with flops, gate-only                15, 0             17, 5
-AOI22, OAI22, INV, NAND2, NOR2              60, 60, 60, 30,   88, 88, 88, 44,
-                                            30                44
-XOR2, BUF, flops, ties                      15, 15, 30, 30    22, 22, 34, 44
-Spare flops by clock                        core_clk 26,      core_clk 32,
+Groups with flops, gate-only                15, 0             15, 5
+AOI22, OAI22, INV, NAND2, NOR2              60, 60, 60, 30,   80, 80, 80, 40,
+                                            30                40
+XOR2, BUF, flops, ties                      15, 15, 30, 30    20, 20, 30, 40
+Spare flops by clock                        core_clk 26,      core_clk 28,
                                             rx_clk 4          hclk 2
-Spares of the routed level's cells          330 of 38,323     474 of 55,320
-                                            (0.86%)           (0.86%)
-Spares of the placed level's cells          330 of 36,907     474 of 47,031
-(floorplan check)                           (0.89%)           (1.01%, FAIL)
-Inputs tied, outputs open                   735, 270          1,068, 396
-Spare flops on their domain's chain         30 of 30          34 of 34
-Farthest logic cell from an AOI22, OAI22    30.3, 28.6 um     81.8, 80.7 um
-Farthest logic cell from an INV, NAND2      30.1, 29.2 um     82.2, 81.9 um
-Farthest logic cell from a NOR2, XOR2, BUF  28.5, 32.2,       81.1, 83.1,
-                                            30.7 um           82.9 um
+Spares of the routed level's cells          330 of 38,323     430 of 51,296
+                                            (0.86%)           (0.84%)
+Spares of the placed level's cells          330 of 36,907     430 of 47,000
+(floorplan check)                           (0.89%)           (0.91%)
+Inputs tied, outputs open                   735, 270          970, 360
+Spare flops on their domain's chain         30 of 30          30 of 30
+Farthest logic cell from an AOI22, OAI22    30.3, 28.6 um     81.8, 81.0 um
+Farthest logic cell from an INV, NAND2      30.1, 29.2 um     81.9, 82.6 um
+Farthest logic cell from a NOR2, XOR2, BUF  28.5, 32.2,       82.2, 82.9,
+                                            30.7 um           82.6 um
 Farthest logic cell from a flop             30.2 um           94.4 um (strip
                                                               left out)
-South strip, farthest from each gate kind   --                53.8 to 56.1 um
-Reference change, distinct spares in 25 um  --                20 of 20 (PASS)
-Verdict                                     PASS              FAIL, 2 misses
+South strip, farthest from each gate kind   --                55.1 to 56.7 um
+Reference change, distinct spares in 25 um  --                20 of 20
+Spare report                                PASS              FAIL, 1 miss
+Floorplan check                             PASS              PASS
 =========================================== ================= =================
 
-At the top every gate of the reference change was found within 10.7 um of its
+At the top every gate of the reference change was found within 11.3 um of its
 register, and the shared gates within 4.0 um:
 
 .. code-block:: text
@@ -111,22 +113,23 @@ register, and the shared gates within 4.0 um:
    spares: reference u_ahb.ctrl_lane_en[7] at (230.8, 229.1): oai22 spare_03_oai22_2 4.9 um
    spares: PASS reference change, distinct spares within 25 um     20 of 20   (target 20 gates, 8 AOI/OAI)
 
-The top fails two items:
+The top fails one item:
 
 .. code-block:: text
 
    spares: FAIL gate-only groups outside the south strip                1   (target 0)
    spares: gate-only groups outside the strip: 07
-   spares: FAIL groups with flops in the south strip                    2   (target 0)
-   spares: groups with flops in the strip: 20, 21
 
-Group 07 stands at the foot of the spine (x = 242.7 um), beside the keep-out
-and not under a lane. Groups 20 and 21 stand in the strip under lanes 1 and 5
-with core_clk flops. Their placed DEF also holds 474 spares against 470 for
-1% of its 47,031 cells, so the floorplan check fails there, while the routed
-top passes at 0.86%. The farthest logic cell from a gate spare at the top is
+Group 07 stands at the foot of the spine (242.7, 1.6), west of the keep-out
+and not under a lane, where core_clk does reach. Either it gets its flops or
+it moves under a lane. The farthest logic cell from a gate spare at the top is
 about 82 um away, at (286.7, 41.7) above the keep-out, where the nearest
 groups stand at y = 81.7 um and in the strip.
+
+Run spares-top-1 failed three items. Besides group 07, two groups with
+core_clk flops stood in the strip under lanes 1 and 5, and its placed DEF
+held 474 spares against 470 for 1% of its 47,031 cells (the routed one was at
+0.86%). Neither is left in spares-top-2.
 
 In run spares-scratch the top had two groups beside the registers, and the
 report failed with 18 of 20 gates: the change needs ten INV, and two groups
@@ -135,8 +138,8 @@ hold eight. At least three groups must stand within 25 um of the registers.
 Faults
 ------
 
-``make spare-report-fault`` expects three failures. On the layouts of runs
-spares-lane-1 and spares-top-1 it gave:
+``make spare-report-fault`` expects three failures. On the lane of run
+spares-lane-1 and the final top of run spares-top-2 it gave:
 
 - a missing layout: ``spares: missing input: SPARE_DEF
   build/ulc_lane/missing.def can't be read``
@@ -162,7 +165,5 @@ Not checked
 - The report does not see dont_touch, which a DEF does not carry.
 - A spare flop's chain is judged by its two neighbours, not by every flop of
   the chain.
-- The top of spares-top-1 was read from its routed DEF before recovery, not
-  from its final DEF.
 - On a build without spares, the floorplan check and the spare report fail,
   as they must.

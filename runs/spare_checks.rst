@@ -66,6 +66,8 @@ the DEF's connections:
 - spare flops on chains: each on a chain from ``scan_in`` to ``scan_out``,
   with the flops on either side on its clock
 
+Note that both checks fail on a build without spares.
+
 Results
 -------
 
@@ -165,5 +167,3 @@ Not checked
 - The report does not see dont_touch, which a DEF does not carry.
 - A spare flop's chain is judged by its two neighbours, not by every flop of
   the chain.
-- On a build without spares, the floorplan check and the spare report fail,
-  as they must.

@@ -3,7 +3,6 @@
 include tools/tools.mk
 -include tools/sim.mk
 -include tools/checks.mk
-include tools/eco.mk
 .DEFAULT_GOAL := ci
 
 LANE := build/ulc_lane
@@ -18,9 +17,9 @@ LANE_FLOW := flow/lane/settings.tcl $(sort $(wildcard flow/common/*.tcl))
 LANE_LIB := $(LANE)/abstract/ulc_lane_SS.lib
 TAPS_RANGE := 3 4 5 6
 
-# The routed top that the own checks judge: release 1.1's layout in $(TOP) by default, or an ECO'd copy of it such as
-# build/ulc_top_eco, which keeps the floorplan, the scan chain list and the lane of $(TOP) and $(LANE). Its proof reads
-# the RTL folder and the synthesis stages named below, for an ECO its patched RTL and the synthesis of that.
+# The routed top that the own checks judge: $(TOP) by default, or an ECO'd copy of it such as build/ulc_top_eco, which
+# keeps the floorplan, the scan chain list and the lane of $(TOP) and $(LANE). Its proof reads the RTL folder and the
+# synthesis stages named below, for an ECO its patched RTL and the synthesis of that.
 TOP_SHIPPED ?= $(TOP)
 TOP_SHIPPED_RTL ?= rtl
 TOP_SHIPPED_STAGES ?= $(TOP)/synth/stages
@@ -184,33 +183,26 @@ SIGNOFF_FLAGS ?=
 signoff-lane: $(LANE)/final.gds $(LANE)/synth/synth.v
 	signoff run signoff/ulc_lane.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/ulc_lane
 
-# Rebuild release 1.1's databases of both levels, which are the ECO's start, run release 1.2's ECO on them, sign off
-# what ships (the lane and the ECO'd top) each whole, and run the project's own checks on it beside them. Release 1.1's
-# own top is not signed off again. The top's run waits for the lane's, whose report it reads. Every step runs even when
-# an earlier one fails, and the target fails at the end if any did.
-OWN_STEPS := eco-sim eco-designs-check lane-reports top-reports check-floorplan check-floorplan-top check-fourstate \
+# Rebuild both levels from RTL to GDS, sign off each whole, the top after the lane, whose report it reads, and run the
+# project's own checks on what ships beside them. Every step runs even when an earlier one fails, and the target fails
+# at the end if any did. check-spares and sim-late-start cover the spare cells and the lane's late start.
+OWN_STEPS := check-sources lane-reports top-reports check-floorplan check-floorplan-top check-fourstate \
 	check-shift-enable check-shift-enable-top eq-final \
 	"check-scan-lane SCAN_LANE_NETLIST=$(LANE)/final.v" \
-	"check-scan-top SCAN_TOP_NETLIST=$(TOP_SHIPPED)/final.v SCAN_LANE_NETLIST=$(LANE)/final.v"
-# The shipped top of release 1.2 and the patched RTL that it is proved against, with the patched synthesis's hints and
-# its names for the changed registers, which keep release 1.1's instances in the routed top
-SHIPPED = TOP_SHIPPED=$(TOP_ECO) TOP_SHIPPED_RTL=$(ECO_SRC)/rtl TOP_SHIPPED_STAGES=$(ECO)/ulc_top/synth/stages \
-	TOP_SHIPPED_NAMES=$(TOP_ECO)/proof_names.sed
+	"check-scan-top SCAN_TOP_NETLIST=$(TOP)/final.v SCAN_LANE_NETLIST=$(LANE)/final.v" \
+	hold-classes-lane hold-classes-top check-spares sim-late-start
 .PHONY: signoff signoff-levels signoff-own
 signoff:
 	@echo "signoff: start $$(date -u '+%F %T') UTC, commit $$(git rev-parse --short HEAD), THREADS=$(THREADS), SIGNOFF_JOBS=$(SIGNOFF_JOBS)"
 	$(MAKE) --no-print-directory lane-handoff top-handoff
-	@echo "signoff: release 1.1's layout done $$(date -u '+%T') UTC"
-	$(MAKE) --no-print-directory eco-sources eco-synth
-	$(MAKE) --no-print-directory lane-eco top-eco
-	@echo "signoff: ECO done $$(date -u '+%T') UTC"
-	@status=0; $(MAKE) --no-print-directory -k -j 2 --output-sync=target signoff-levels signoff-own $(SHIPPED) || status=1; \
+	@echo "signoff: layout of both levels done $$(date -u '+%T') UTC"
+	@status=0; $(MAKE) --no-print-directory -k -j 2 --output-sync=target signoff-levels signoff-own || status=1; \
 		echo "signoff: end $$(date -u '+%F %T') UTC"; \
 		if [ $$status -ne 0 ]; then echo "signoff: a level's run or an own check failed"; exit 1; fi; \
 		echo "signoff: every step passed"
 
 signoff-levels:
-	@failed=""; for step in signoff-lane-eco signoff-top-eco; do \
+	@failed=""; for step in signoff-lane signoff-top; do \
 		echo "levels: make $$step, $$(date -u '+%T') UTC"; $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; done; \
 		if [ -n "$$failed" ]; then echo "levels: failed:$$failed"; exit 1; fi; echo "levels: both runs passed"
 
@@ -219,6 +211,56 @@ signoff-own:
 	@failed=""; for step in $(OWN_STEPS); do \
 		echo "own: make $$step, $$(date -u '+%T') UTC"; $(MAKE) --no-print-directory $$step || failed="$$failed $${step%% *}"; done; \
 		if [ -n "$$failed" ]; then echo "own: failed:$$failed"; exit 1; fi; echo "own: every check passed"
+
+# Hold the sources to release 1.2 as signed off: rtl/, tb/ and model/ must equal, file for file, the copy that its make
+# patched, and the synthesized lane must equal release 1.1's byte for byte, since release 1.2 changed only an assertion
+# in the lane. The top's netlist is not compared: its synthesis reads the lane's timing view, so it is proved equal to
+# the RTL instead (eq-final, review row S6). Both comparisons read git history and fail without it.
+SOURCES_RELEASE := 9c89c5e
+SOURCES_PATCHES := eco/rtl.patch eco/test.patch
+SOURCES_LANE_RELEASE := 892652c
+# Files that a later reviewed change may alter. rtl/lane_ebuf.sv: the occupancy assertion is quiet during a late start
+# that the elastic buffer absorbs (review row S5).
+SOURCES_ALLOWED := rtl/lane_ebuf.sv
+SOURCES_WORK := build/check_sources
+check_sources = scripts/check_sources.sh --release $(SOURCES_RELEASE) --checkout $(1) --work $(2) \
+	$(foreach file,$(SOURCES_ALLOWED),--allow $(file)) $(SOURCES_PATCHES)
+lane_same = if cmp -s $(1) $(2); then echo "check-sources: $(1) equals $(2), $$(wc -l < $(1)) lines"; \
+	else echo "check-sources: FAIL $(1) differs from $(2):"; diff $(2) $(1) | head -20; false; fi
+
+.PHONY: check-sources check-sources-files check-sources-lane check-sources-fault
+check-sources: check-sources-files check-sources-lane
+check-sources-files:
+	@$(call check_sources,.,$(SOURCES_WORK)/patched)
+
+# Synthesize release 1.1's lane with its own make in an extracted tree, on the same number of threads
+SOURCES_LANE_TREE := $(SOURCES_WORK)/lane_$(SOURCES_LANE_RELEASE)
+check-sources-lane: $(LANE)/synth/synth.v
+	@git rev-parse --verify -q $(SOURCES_LANE_RELEASE)^{commit} > /dev/null \
+		|| { echo "check-sources: FAIL git history is missing: commit $(SOURCES_LANE_RELEASE) is not in this clone"; exit 1; }
+	@rm -rf $(SOURCES_LANE_TREE)
+	@mkdir -p $(SOURCES_LANE_TREE)
+	@git archive $(SOURCES_LANE_RELEASE) | tar -x -C $(SOURCES_LANE_TREE)
+	@echo "check-sources: synthesis of $(SOURCES_LANE_RELEASE)'s lane in $(SOURCES_LANE_TREE), start $$(date -u +%T)"
+	@cd $(SOURCES_LANE_TREE) && env -u MAKEFLAGS -u MFLAGS -u MAKELEVEL $(MAKE) --no-print-directory synth-lane THREADS=$(THREADS) \
+		> ../lane_$(SOURCES_LANE_RELEASE).log 2>&1 || { tail -20 ../lane_$(SOURCES_LANE_RELEASE).log; exit 1; }
+	@$(call lane_same,$(LANE)/synth/synth.v,$(SOURCES_LANE_TREE)/$(LANE)/synth/synth.v)
+
+# Show both comparisons failing: a scratch copy of the sources with one line of rtl/top_ahb.sv changed, and a copy of
+# the lane's netlist with one cell's drive strength changed
+check-sources-fault: check-sources-lane
+	@rm -rf $(SOURCES_WORK)/fault
+	@mkdir -p $(SOURCES_WORK)/fault/checkout
+	@cp -r rtl tb model $(SOURCES_WORK)/fault/checkout/
+	@sed -i '0,/^endmodule/s//\/\/ changed\n&/' $(SOURCES_WORK)/fault/checkout/rtl/top_ahb.sv
+	@! $(call check_sources,$(SOURCES_WORK)/fault/checkout,$(SOURCES_WORK)/fault/patched) > $(SOURCES_WORK)/fault/files.log 2>&1
+	@grep "FAIL" $(SOURCES_WORK)/fault/files.log
+	@grep -q "^check_sources: FAIL rtl/top_ahb.sv differs" $(SOURCES_WORK)/fault/files.log
+	@echo "check-sources-fault: the file comparison failed on the changed line, as it must"
+	@sed '0,/^ *INVx1_ASAP7_75t_L /s//  INVx2_ASAP7_75t_L /' $(LANE)/synth/synth.v > $(SOURCES_WORK)/fault/synth.v
+	@! cmp -s $(LANE)/synth/synth.v $(SOURCES_WORK)/fault/synth.v || { echo "check-sources-fault: no cell to change"; exit 1; }
+	@! ( $(call lane_same,$(SOURCES_WORK)/fault/synth.v,$(SOURCES_LANE_TREE)/$(LANE)/synth/synth.v) )
+	@echo "check-sources-fault: the lane comparison failed on the changed cell, as it must"
 
 # Own reports of the routed lane with its parasitics: converter clock and capture window, core clock, cells and layers.
 # A report is kept only when it passes; the log beside it holds what a failing one printed.
@@ -253,6 +295,42 @@ lane-reports-fault: $(LANE)/final.def $(LANE_SPEF)
 	$(call expect_failure,$(call lane_timing_report,core_clock,SS,$(LANE)/reports/fault_core_clock.spef),core_clock,FAIL core_clk skew)
 	sed -E '/^COMPONENTS/,/^END COMPONENTS/s/_ASAP7_75t_L /_ASAP7_75t_SL /' $(LANE)/final.def > $(LANE)/reports/fault_layout.def
 	$(call expect_failure,$(call lane_layout_report,$(LANE)/reports/fault_layout.def),layout,FAIL SLVT share)
+
+# Report the spares of both routed levels: count by kind and clock, farthest distance to each kind, ties, scan chains,
+# share of the cells, and at the top release 1.2's change mapped onto spares. A report is kept only when it passes.
+.PHONY: check-spares spare-report-lane spare-report-top spare-report-fault
+spare_report = SPARE_LEVEL=$(1) SPARE_DEF=$(2) SPARE_LANE_LEF=$(3) openroad -no_splash -exit scripts/spare_report.tcl
+keep_spare_report = @mkdir -p $(@D); rm -f $@; $(1) > $@.log 2>&1; status=$$?; grep "^spares:" $@.log; \
+	if [ $$status -eq 0 ]; then grep "^spares:" $@.log > $@; else false; fi
+check-spares: spare-report-lane spare-report-top
+spare-report-lane: $(LANE)/reports/spares.txt
+$(LANE)/reports/spares.txt: $(LANE)/final.def scripts/spare_report.tcl
+	$(call keep_spare_report,$(call spare_report,lane,$(LANE)/final.def))
+spare-report-top: $(TOP)/reports/spares.txt
+$(TOP)/reports/spares.txt: $(TOP)/final.def $(LANE)/abstract/ulc_lane.lef scripts/spare_report.tcl
+	$(call keep_spare_report,$(call spare_report,top,$(TOP)/final.def,$(LANE)/abstract/ulc_lane.lef))
+
+# Show the spare report failing on a missing layout, on a copy of the routed lane with the tie taken off one AOI22's
+# input, and on a copy of the routed top with the spares within 40 um of the CTRL.lane_en registers moved away
+SPARE_FAULT := $(LANE)/reports/spare_fault
+SPARE_FAULT_TOP := $(TOP)/reports/spare_fault
+spare-report-fault: $(LANE)/final.def $(TOP)/final.def $(LANE)/abstract/ulc_lane.lef scripts/spare_report.tcl \
+	scripts/spare_fault.py
+	@mkdir -p $(SPARE_FAULT)
+	! $(call spare_report,lane,$(LANE)/missing.def) > $(SPARE_FAULT)/missing.log 2>&1
+	grep -q "^spares: missing input" $(SPARE_FAULT)/missing.log && echo "spare-report-fault: missing layout failed as it must"
+	sed -E '/^NETS /,/^END NETS/{0,/\( spare_[0-9]+_aoi22_?[0-9]+ A1 \)/s///}' $(LANE)/final.def > $(SPARE_FAULT)/untied.def
+	! cmp -s $(LANE)/final.def $(SPARE_FAULT)/untied.def
+	! $(call spare_report,lane,$(SPARE_FAULT)/untied.def) > $(SPARE_FAULT)/untied.log 2>&1
+	@grep -E "^spares: (FAIL|untied)" $(SPARE_FAULT)/untied.log
+	grep -q "^spares: FAIL spare inputs on a tie cell" $(SPARE_FAULT)/untied.log \
+		&& echo "spare-report-fault: untied AOI22 input failed as it must"
+	@mkdir -p $(SPARE_FAULT_TOP)
+	python3 scripts/spare_fault.py $(TOP)/final.def $(SPARE_FAULT_TOP)/moved.def
+	! $(call spare_report,top,$(SPARE_FAULT_TOP)/moved.def,$(LANE)/abstract/ulc_lane.lef) > $(SPARE_FAULT_TOP)/moved.log 2>&1
+	@grep -E "^spares: (FAIL|reference)" $(SPARE_FAULT_TOP)/moved.log
+	grep -q "^spares: FAIL reference change" $(SPARE_FAULT_TOP)/moved.log \
+		&& echo "spare-report-fault: the reference change without its spares failed as it must"
 
 # Count the scan links of both routed levels by clock leaf, with the hold buffers on them
 .PHONY: scan-links scan-links-fault
@@ -358,10 +436,16 @@ TOP_PLACED := $(if $(filter $(TOP),$(TOP_SHIPPED)),$(TOP)/place,$(TOP_SHIPPED)/f
 check-floorplan-top: $(if $(filter $(TOP),$(TOP_SHIPPED)),$(TOP)/place.odb,$(TOP_SHIPPED)/final.def)
 	python3 scripts/check_floorplan.py --level top --settings flow/top/settings.tcl --lef $(LANE)/abstract/ulc_lane.lef $(TOP_PLACED).def
 
-# Show the floorplan check failing on a copy of the placed lane with one pin moved to the wrong edge
+# Show the floorplan check failing on copies of the placed lane with one pin moved to the wrong edge, and with one
+# spare AOI22 input taken off its tie cell
 check-floorplan-fault: $(LANE)/place.odb
 	python3 scripts/check_floorplan.py --move-pin rx_clk --write $(LANE)/place_moved_pin.def $(LANE)/place.def
 	! python3 scripts/check_floorplan.py --level lane --settings flow/lane/settings.tcl $(LANE)/place_moved_pin.def
+	python3 scripts/check_floorplan.py --untie-spare --write $(LANE)/place_untied_spare.def $(LANE)/place.def
+	@python3 scripts/check_floorplan.py --level lane --settings flow/lane/settings.tcl $(LANE)/place_untied_spare.def \
+		> $(LANE)/place_untied_spare.log; status=$$?; grep "FAIL" $(LANE)/place_untied_spare.log; \
+		test $$status -ne 0 && grep -q "FAIL spare ties" $(LANE)/place_untied_spare.log \
+		&& echo "check-floorplan-fault: the untied spare input failed as it must"
 
 # Prove the placed lane netlist equal to the RTL, with scan_en held low. The scan outputs come off the reference, where
 # the RTL ties them low, and off a copy of the netlist, where the chains drive them.

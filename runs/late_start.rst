@@ -115,8 +115,11 @@ overflowed at 79 phases and stopped on the assertion at the other 11.
 Boot run
 --------
 
-``tb/boot_tb.sv`` is a top-level testbench beside the locked ones, since their
-plusargs cannot time an enable against a lane's ``blk_ready``. It waits until
+``tests/boot/boot_tb.sv`` is a top-level testbench that reuses the locked
+bench's converter tiles and bus master, since the locked benches' plusargs
+cannot time an enable against a lane's ``blk_ready``. It stands outside
+``tb/`` because ``make check-sources`` holds ``tb/`` to release 1.2's
+patched copy file for file. It waits until
 all eight lanes hold block 0 with no lane enabled, writes ``lane_en`` a set
 number of core cycles later, and measures each lane's start against its
 ``blk_ready`` as the lane testbench counts its hold. At frame 0 the lanes are

@@ -130,9 +130,9 @@ sim-lane-phases: $(SIM_BUILD)/lane_files.f
 # Boot of the top with the lanes enabled within and beyond the tolerance
 SIM_BOOT_SOURCES = $(shell python3 -c "import json; d = json.load(open('design.json')); \
 	print(' '.join(d['files'] + '$(SIM_CELLS)'.split() + [f for f in d['bench']['files'] if 'fakeram' in f] + \
-	['tb/tb_pkg.sv', 'tb/tb_converter.sv', 'tb/tb_ahb_master.sv', 'tb/boot_tb.sv']))")
+	['tb/tb_pkg.sv', 'tb/tb_converter.sv', 'tb/tb_ahb_master.sv', 'tests/boot/boot_tb.sv']))")
 
-$(SIM_BUILD)/boot_files.f: design.json $(wildcard rtl/*.sv tb/*.sv tb/models/*.sv)
+$(SIM_BUILD)/boot_files.f: design.json tests/boot/boot_tb.sv $(wildcard rtl/*.sv tb/*.sv tb/models/*.sv)
 	@mkdir -p $(@D)
 	@printf '%s\n' $(SIM_BOOT_SOURCES) > $@
 

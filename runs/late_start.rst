@@ -96,6 +96,10 @@ runs passed:
      - Fails on ``a_occupancy`` as it must
      - --
 
+Run late-start-2 repeated it on commit ``50db508``, after the boot bench
+moved to ``tests/boot`` and the branch took in the sources check of release
+1.3, and all 13 runs passed again.
+
 The phases are those of block 16 against the converter clock. The lane
 testbench has no random choices, so the seed does not change a run (seeds 1,
 2, 3 and 7 gave the same result for a hold of 43). The phase is set instead

@@ -47,7 +47,11 @@ backlog takes about 11 blocks to drain, and the assertion stays off until
 then. After a hold of 42, ``blk_ready`` rose with 9, 8, 7, 6, 5, 4, 4, 3, 2
 and 1 entries in the ten blocks after the late one, and the assertion was
 armed again at the eleventh. The synthesized lane (``make synth-lane``) is
-byte for byte equal to release 1.1's lane netlist.
+byte for byte equal to release 1.1's lane netlist. ``make check-sources`` on
+commit ``a9f85e2`` passes: ``rtl/lane_ebuf.sv`` differs from release 1.2's
+patched copy as its allowed list permits, every other file of ``rtl/``,
+``tb/`` and ``model/`` is equal, and the lane synthesized from the branch
+equals release 1.1's lane synthesized in its own tree (249,741 lines).
 
 Runs
 ====

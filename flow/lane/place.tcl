@@ -58,6 +58,9 @@ puts "place: [dict size $capture] converter capture flops and [dict size $port_b
 # Place for timing
 global_placement -timing_driven -density $lane_place_density
 
+# Add the spare cell groups ahead of the stitch, which puts their flops on their domain's chain
+source $flow_dir/common/spares.tcl
+
 # Stitch one scan chain per clock domain by location, for placement; the tree stage stitches them again by leaf
 source $flow_dir/common/scan_stitch.tcl
 stitch_scan_chains $lane_scan_chains $lane_scan_async_ports [get_ports scan_en] $build/scan_chains_place.txt

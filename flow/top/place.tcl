@@ -20,6 +20,9 @@ buffer_ports
 global_placement -timing_driven -routability_driven -routability_target_rc_metric $top_routability_target \
     -density $top_place_density -random_seed $top_place_seed
 
+# Add the spare cell groups ahead of the stitch, which puts their flops on their domain's chain
+source $flow_dir/common/spares.tcl
+
 # Stitch the top's two chains by location, one for each of its clock domains, for placement; the tree stage stitches
 # them again by leaf
 source $flow_dir/common/scan_stitch.tcl

@@ -1226,6 +1226,141 @@ only on M7, which is vertical, and every horizontal top bus runs in the north
 band or the spine. For the top's runs the lane's abstract blocks M1 to M6
 over the whole lane, except thin strips at its two pin edges.
 
+Spare cells
+===========
+
+Both levels carry groups of spare cells, so that a later change of function
+can be made in the metal layers alone. The placement script adds them right
+after global placement (``flow/common/spares.tcl``, with the pitches and kinds
+in each level's settings), ahead of the scan stitch. The outline, the
+floorplan, the pins and the clock plan do not change.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 14 70
+
+   * - Kind
+     - Per group
+     - Cell
+   * - ``aoi22``, ``oai22``
+     - 4 each
+     - ``AOI22x1``, ``OAI22x1``
+   * - ``inv``
+     - 4
+     - ``INVx1``
+   * - ``nand2``, ``nor2``
+     - 2 each
+     - ``NAND2x1``, ``NOR2x1``
+   * - ``xor2``, ``buf``
+     - 1 each
+     - ``XOR2x1``, ``BUFx2``
+   * - ``flop``
+     - 2
+     - ``SDFHx1``, the scan flop of the rest of the design
+   * - ``tie``
+     - 2
+     - ``TIELOx1``, one for every 25 inputs
+
+All cells are LVT. The complex gates come four of each, since a change of
+a register's next state is mostly an AND-OR term, and the inverters turn an
+AOI22 into an AND-OR and a NOR2 into an OR. Every gate input and each flop's D
+is tied low by a tie cell of its own group, and the gate outputs are left
+open. The gates and ties, and the tie nets, are dont_touch, so that repair,
+recovery and buffer removal leave them. The flops are not dont_touch, because
+the tree builder stops at a dont_touch sink, but no step removes a flop. Each
+flop takes the ungated root of the clock around it and sits on that clock's
+scan chain, so full scan holds and a change can use it without a new clock
+route.
+
+Every instance is named ``spare_<G>_<kind>_<i>`` and every tie net
+``spare_<G>_tie<i>``, with G the group number of two or three digits, unique
+at its level. No other object is named ``spare_*``.
+
+Placement
+---------
+
+Groups go first beside the registers of a clock domain, then along the dense
+row and the strip, and last on a grid over the standard-cell area. A grid
+point is moved to the nearest place within half a pitch where a group fits on
+rows, clear of macros, lanes, halos, placement blockages and fences, and it is
+dropped where no such place exists or where a group of the earlier kinds
+already stands within half a pitch. The detailed placer then legalizes them
+with the rest.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 43 43
+
+   * - Groups
+     - Lane
+     - Top
+   * - Domain
+     - Two, with ``rx_clk`` flops: beside the capture flops (``u_rx.rise_*``,
+       ``u_rx.fall_*``, outside their fence) and beside the buffer's write
+       side (``u_ebuf.wr_*``)
+     - One, with ``hclk`` flops, at the centre of the ``hclk`` flops of
+       ``u_ahb``
+   * - Dense row
+     - None
+     - Four, at 10.8 um, centred over the ``core_clk`` control registers
+       (``u_ahb.ctrl_*``), 13 um above the lanes' top edge
+   * - Strip
+     - None
+     - Gate-only groups at 110 um along the 4 um strip under the lanes, since
+       no top clock reaches it
+   * - Grid
+     - 26.0 x 29.4 um, first row 14.7 um below the core's top
+     - 72 x 72 um, first row 15 um below the core's top, in the band
+
+The budget is about 1% of a level's cells, counted as the placement reports
+them before the spares are added. A group with flops has 22 cells and a
+gate-only group 20. The lane's 36,327 cells allow 363, so 16 groups, of which
+two are the ``rx_clk`` groups. The other 14 share the lane's 10,712 um2 of
+core at 765 um2 each, a pitch of 27.7 um, which fits the lane's 52 um width
+as two columns of 26.0 um and its height as seven rows of 29.4 um. One grid
+point lies beside the capture group and is dropped, so the lane holds 15
+groups.
+
+The top's 45,584 cells allow 456 spare cells. The dense row takes 88 and the
+``hclk`` group 22. The strip gets one group for about every two lanes (110
+um, five groups, 100 cells). That leaves about 250 cells, or 11 groups, for
+the grid. Its first row runs through the middle of the band, above the
+foot, and the rest falls in the spine, where most points land on an SRAM and
+move into a channel. At 72 um the band row has eight points, of which two lie
+beside the dense row, and the spine four, so the top holds 20 groups.
+
+The foot of the band is its lowest 13 um over the lanes, where the global
+route of the top overflows (run record "Top global-route overflow"). The dense row stands
+just above it, beside the control registers, rather than in it.
+
+=================== ========== ========= ========================== ============
+Level               Groups     Cells     Share of the level's cells Flops
+=================== ========== ========= ========================== ============
+Lane                15         330       0.91%                      4 ``rx_clk``, 26 ``core_clk``
+Top                 20         430       0.94%                      2 ``hclk``, 28 ``core_clk``
+=================== ========== ========= ========================== ============
+
+The counts are those of runs spares-lane-1 and spares-top-1.
+
+Reference change
+----------------
+
+A change of the size of release 1.2's must find its cells among the spares
+near the registers that it changes. Release 1.2 changed the eight
+``CTRL.lane_en`` registers (``u_ahb.ctrl_lane_en[0..7]``, in the band's foot)
+with 7 AO33, 1 OAI22, 2 OR2 and 1 INV. In spare kinds each AO33 is an AOI22
+and an INV, and each OR2 a NOR2 and an INV, so the change takes 20 gates: 7
+AOI22, 1 OAI22, 2 NOR2 and 10 INV. It can be made from spares when each
+register finds its own gates as distinct spares within 25 um of it
+(Manhattan, cell centre to cell centre), and the shared NOR2 and INV cells
+within 25 um of the nearest of the eight registers.
+
+The dense row is sized for this. Its four groups, 10.8 um apart, hold 16
+AOI22, 16 OAI22, 8 NOR2 and 16 INV within about 20 um of their centre, and the
+``hclk`` group above them adds four more of each. In run spares-top-1 the
+eight registers lie within 12 um of each other, and every gate of the change
+finds a distinct spare within 10.5 um of its register.
+
 
 **********
 Power plan

@@ -1356,10 +1356,11 @@ register finds its own gates as distinct spares within 25 um of it
 within 25 um of the nearest of the eight registers.
 
 The dense row is sized for this. Its four groups, 10.8 um apart, hold 16
-AOI22, 16 OAI22, 8 NOR2 and 16 INV within about 20 um of their centre, and the
-``hclk`` group above them adds four more of each. In run spares-top-1 the
-eight registers lie within 12 um of each other, and every gate of the change
-finds a distinct spare within 10.5 um of its register.
+AOI22, 16 OAI22, 8 NOR2 and 16 INV over 33 um, and the ``hclk`` group above
+them adds four more AOI22, OAI22 and INV. In run spares-top-1 the eight
+registers lie in a box of 11 x 9 um, and every gate of the change finds a
+distinct spare within 11.5 um of its register, whichever register takes the
+OAI22.
 
 
 **********

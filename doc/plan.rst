@@ -1340,7 +1340,7 @@ Lane                15         330       0.91%                      4 ``rx_clk``
 Top                 20         430       0.94%                      2 ``hclk``, 28 ``core_clk``
 =================== ========== ========= ========================== ============
 
-The counts are those of runs spares-lane-1 and spares-top-1.
+The counts are those of runs spares-lane-2 and spares-top-2.
 
 Reference change
 ----------------
@@ -1357,7 +1357,7 @@ within 25 um of the nearest of the eight registers.
 
 The dense row is sized for this. Its four groups, 10.8 um apart, hold 16
 AOI22, 16 OAI22, 8 NOR2 and 16 INV over 33 um, and the ``hclk`` group above
-them adds four more AOI22, OAI22 and INV. In run spares-top-1 the eight
+them adds four more AOI22, OAI22 and INV. In run spares-top-2 the eight
 registers lie in a box of 11 x 9 um, and every gate of the change finds a
 distinct spare within 11.5 um of its register, whichever register takes the
 OAI22.

@@ -33,7 +33,7 @@ foreach region [$block getRegions] {
     }
 }
 
-# Size a group's footprint: its cells laid in rows of the group width, with room around them for the legalizer
+# Size a group's footprint: its cells laid in rows of the group width, and its ties in a row above them
 set group_width [ord::microns_to_dbu $spare_group_width]
 set group_height [expr {$spare_group_rows * $site_height}]
 
@@ -154,7 +154,7 @@ proc spare_group {index spot clock} {
         }
     }
 
-    # Tie the inputs low, a tie cell for every few of them
+    # Tie the inputs low, each tie cell taking the next few
     set tie_master [$db findMaster $spare_tie_master]
     set ties [expr {($spare_tie_pins - 1 + [llength $inputs]) / $spare_tie_pins}]
     set tie_nets {}
@@ -181,7 +181,8 @@ proc spare_group {index spot clock} {
         [ord::dbu_to_microns $y0] [expr {$clock eq "" ? "no" : $clock}]]
 }
 
-# Take the scan enable net from a scan flop that synthesis made, where the port's buffer already drives it
+# Take the scan enable net from the first cell with a scan enable (a scan flop or a clock gate), which the port's
+# buffer already drives. The stitch checks every scan enable pin against the port.
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] findMTerm SE] ne "NULL"} {
         set spare_enable_net [[$inst findITerm SE] getNet]

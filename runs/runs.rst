@@ -174,6 +174,12 @@ make-signoff-3      both  ECO on release   +12.5  0       +9.8  26       0     5
                           clean clone
                           with the release
                           bars
+spares-lane-2       lane  routed with      +10.0  0       +9.3  0        0     61% of       spares.rst
+                          spares (flow's                                       10,712 um2
+                          figures)
+spares-top-2        top   routed with      +10.2  0       +12.4 26       0     52.6% of     spares.rst
+                          spares (flow's                                       50,647 um2
+                          figures)                                             placed
 =================== ===== ================ ====== ======= ===== ======== ===== ============ ================
 
 The RTL was frozen at commit ``384edf9``, after runs lane-signoff-3 and the

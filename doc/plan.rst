@@ -1330,8 +1330,9 @@ move into a channel. At 72 um the band row has eight points, of which two lie
 beside the dense row, and the spine four, so the top holds 20 groups.
 
 The foot of the band is its lowest 13 um over the lanes, where the global
-route of the top overflows (run record "Top global-route overflow"). The dense row stands
-just above it, beside the control registers, rather than in it.
+route of the top overflows (run record "Top global-route overflow"). The
+dense row stands just above it, beside the control registers, rather than in
+it.
 
 =================== ========== ========= ========================== ============
 Level               Groups     Cells     Share of the level's cells Flops

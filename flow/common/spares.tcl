@@ -246,28 +246,44 @@ if {[llength $spare_dense_patterns]} {
 }
 
 # Place gate-only groups along the strip under the partitions, which no clock of this level reaches, and keep the grid
-# out of the strip
+# out of the strip. Partitions less than 10 um apart share one span of the strip, and each span gets its groups at
+# the strip's pitch, kept inside it.
 if {$spare_partition ne "" && $spare_strip_pitch > 0} {
     set strip_top [$core yMax]
+    set partition_edges {}
     foreach inst [$block getInsts] {
         if {[[$inst getMaster] getName] eq $spare_partition} {
-            set strip_top [expr {min($strip_top, [[$inst getBBox] yMin])}]
+            set box [$inst getBBox]
+            set strip_top [expr {min($strip_top, [$box yMin])}]
+            lappend partition_edges [list [$box xMin] [$box xMax]]
+        }
+    }
+    set strip_spans {}
+    foreach edges [lsort -integer -index 0 $partition_edges] {
+        lassign $edges low high
+        if {[llength $strip_spans] && $low - [lindex $strip_spans end 1] < [ord::microns_to_dbu 10.0]} {
+            lset strip_spans end 1 [expr {max($high, [lindex $strip_spans end 1])}]
+        } else {
+            lappend strip_spans [list $low $high]
         }
     }
     set y [expr {([$core yMin] + $strip_top) / 2}]
     set pitch [ord::microns_to_dbu $spare_strip_pitch]
-    set columns [expr {max(1, round(double([$core dx]) / $pitch))}]
-    set step [expr {[$core dx] / double($columns)}]
-    for {set i 0} {$i < $columns} {incr i} {
-        set x [expr {round([$core xMin] + ($i + 0.5) * $step)}]
-        set spot [spare_place_near $x $y [expr {round($step / 2)}]]
-        if {![llength $spot]} {
-            puts "spares: no room in the strip near x [format %.1f [ord::dbu_to_microns $x]] um"
-            continue
+    foreach span $strip_spans {
+        lassign $span low high
+        set columns [expr {max(1, round(double($high - $low) / $pitch))}]
+        set step [expr {($high - $low) / double($columns)}]
+        for {set i 0} {$i < $columns} {incr i} {
+            set x [expr {round($low + ($i + 0.5) * $step)}]
+            set spot [spare_place_near $x $y [expr {round(($step - $group_width) / 2)}]]
+            if {![llength $spot]} {
+                puts "spares: no room in the strip near x [format %.1f [ord::dbu_to_microns $x]] um"
+                continue
+            }
+            spare_group $group_index $spot ""
+            lappend spare_centres [list $x $y]
+            incr group_index
         }
-        spare_group $group_index $spot ""
-        lappend spare_centres [list $x $y]
-        incr group_index
     }
     lappend spare_blocked [list [$core xMin] [$core yMin] [$core xMax] $strip_top]
 }

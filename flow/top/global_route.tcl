@@ -34,6 +34,15 @@ unset_dont_touch [converter_data_nets]
 detailed_placement
 check_placement -verbose
 global_route -allow_congestion -congestion_report_file $build/global_route_congestion.rpt -verbose
+
+# Repair setup again on the new routes and route the repairs. The hold buffers and their legalization can take setup
+# below zero: one placement went from +11.0 to -5.8 ps at SS on the synthesis bank's column adders.
+estimate_parasitics -global_routing
+report_scene_slack global_route "after hold repair, "
+global_route -start_incremental
+repair_timing -setup
+detailed_placement
+global_route -end_incremental
 write_guides $build/global_route.guide
 
 # Check antennas on the global routes

@@ -421,3 +421,115 @@ the crossing bound, the IR-drop split and the port counts sound.
        lanes at once when started 40 to 42 cycles late and at the next mark
        when started 47 to 49 cycles late, with the assertion quiet. A
        faulted copy whose reader stalls fails on the assertion. Run, passes.
+
+Release 1.3 review
+==================
+
+A further reading of the plan's section on release 1.3 against the design as
+released at 1.2 hunted faults at its budgets, limits and mode changes. S1 and
+S2 are serious. Each fix is in the specification and plan or in the flow, and
+the last column names the run that shows it. Run make-signoff-4 is the
+release run of 1.3.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covering test or run
+   * - S1
+     - Release 1.2's ECO put hold buffers ahead of ``rx_rst_n`` of lanes 6
+       and 7, because flat timing in shift at FF missed hold into lane 7's
+       reset synchronizer by 0.8 ps. A respin with release 1.1's flow drops
+       them, and the lane's sign-off would still pass. The cause is the
+       lane's timing view, written from the functional constraints, which
+       have no hold check on the reset ports, so the top's hold repair never
+       saw these paths.
+     - serious
+     - The lane's views keep the hold check of ``rx_rst_n`` against both of
+       its clocks (specification, section Lane boundary budgets), so the
+       top's own hold repair covers every lane's converter reset in shift.
+       The top's functional constraints drop the check at their
+       ``rx*_rst_n`` ports.
+     - Flat timing in shift at FF (``make top-reports``,
+       ``timing_shift_FF``), every path from each ``rx*_rst_n`` listed:
+       the converter resets of lanes 0 to 7 hold by 25.0 to 56.7 ps over
+       the 496 listed paths. On release 1.1's routed top the same report
+       fails at -0.8 ps (lane 7), with 2.0 to 15.9 ps on the other lanes.
+       Run, passes.
+   * - S2
+     - Groups of ten simple gates can't build release 1.2's change, which
+       took eight complex gates in the north band's foot. From spares it
+       needs about 20 gates, 8 of them AOI or OAI, and a 1% grid puts only
+       one or two groups within 25 um.
+     - serious
+     - Release 1.2's change is stated in spare kinds (specification, section
+       Spare cells): 7 AOI22, 1 OAI22, 2 NOR2 and 10 INV. Each group holds
+       four AOI22 and four OAI22, and a denser row of four groups stands just
+       above the band's foot over the control registers.
+     - Spare report (``make check-spares``): count by kind and clock,
+       farthest distance to each kind, and the reference change: 7 AOI22, 1 OAI22, 2 NOR2 and 10 INV
+       found as distinct spares within 15.3 um of their registers, and every
+       logic cell within 32.2 um (lane) and 78.5 um (top) of a spare of
+       each kind.
+       Run, passes.
+   * - S3
+     - A grid misses the 4 um strip under the lanes, where release 1.2's
+       hold buffers went, 139 to 208 um from other top cell area, and flops
+       there would need ``core_clk`` 200 um from any leaf.
+     - minor
+     - A row of gate-only groups along the strip, two under each span of
+       four lanes.
+     - Spare report at the top: four gate-only groups under the lanes, none with flops,
+       and every logic cell of the strip within 57.0 um of a spare of each
+       kind. Run, passes.
+   * - S4
+     - Spare flops on ``core_clk`` alone leave ``rx_clk`` (capture and
+       buffer write side) and ``hclk`` without a flop that a change in the
+       metal layers can use.
+     - minor
+     - Groups with ``rx_clk`` flops beside each lane's capture flops and
+       write side, and one with ``hclk`` flops beside ``top_ahb``, each on
+       its domain's chain.
+     - Scan shift of all 18 chains on the routed netlists (``make
+       check-scan-top``), the 16 converter reports and the spare report by
+       clock: all 18 chains
+       pass flush and pattern, all 16 converter reports pass, and the spare
+       flops are 4 on ``rx_clk`` and 26 on ``core_clk`` in the lane, 2 on
+       ``hclk`` and 32 on ``core_clk`` in the top. Run, passes.
+   * - S5
+     - The plan said that the scheduler never holds a start beyond 7 cycles.
+       A stopped lane holds it 23, and a lane enabled while it holds block 0
+       with no lane joined is started however late (boot case).
+     - minor
+     - The tolerance is derived at the worst phase (42 cycles beyond the
+       scheduler's 7, specification section Elastic buffer). A boot start
+       beyond it is an accepted overflow with a rejoin at the next mark, and
+       the assertion is quiet in both cases until the backlog has drained.
+     - ``make sim-late-start``: lane holds 28, 29, 34, 36, 40 and 42 pass,
+       43 overflows at the worst phase, the boot run, and the faulted copy
+       fails on the assertion (run late-start-2, and in make-signoff-4). Run,
+       passes.
+   * - S6
+     - The top's synthesis reads the lane's timing view, which the spares
+       change, so the top's netlist differs from release 1.2's without any
+       fault.
+     - minor
+     - ``rtl/``, ``tb/`` and ``model/`` are compared with release 1.2's
+       patched copy file for file and the lane's netlist with release 1.1's
+       byte for byte. The top is proved equal to the RTL.
+     - ``make check-sources`` and the equivalence proofs of both routed
+       netlists (``make eq-final``) in make-signoff-4. Run, passes.
+   * - S7
+     - A change that reroutes only the nets that it touches does not hold
+       with this router. Release 1.2's route rewired 48 nets for 44 and took
+       five onto M6, since the router moves neighbours and clock trunks.
+     - minor
+     - A change in the metal layers routes its nets with every other net
+       held as special wiring in a scratch session and splices the new
+       wiring into the DEF (specification, section Metal-only changes).
+     - The frozen check of the next release, a change in the metal layers
+       alone. Planned.

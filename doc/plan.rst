@@ -1310,8 +1310,8 @@ with the rest.
        (``u_ahb.ctrl_*``), 13 um above the lanes' top edge
    * - Strip
      - None
-     - Gate-only groups at 110 um along the 4 um strip under the lanes, since
-       no top clock reaches it
+     - Gate-only groups at about 110 um along the 4 um strip under the lanes,
+       kept under each span of four lanes, since no top clock reaches it
    * - Grid
      - 26.0 x 29.4 um, first row 14.7 um below the core's top
      - 72 x 72 um, first row 15 um below the core's top, in the band
@@ -1326,12 +1326,13 @@ point lies beside the capture group and is dropped, so the lane holds 15
 groups.
 
 The top's 45,584 cells allow 456 spare cells. The dense row takes 88 and the
-``hclk`` group 22. The strip gets one group for about every two lanes (110
-um, five groups, 100 cells). That leaves about 250 cells, or 11 groups, for
-the grid. Its first row runs through the middle of the band, above the
-foot, and the rest falls in the spine, where most points land on an SRAM and
-move into a channel. At 72 um the band row has eight points, of which two lie
-beside the dense row, and the spine four, so the top holds 20 groups.
+``hclk`` group 22. The strip gets one group for about every two lanes, two
+under each span of four lanes (four groups, 80 cells). That leaves about 260
+cells, or 12 groups, for the grid. Its first row runs through the middle of
+the band, above the foot, and the rest falls in the spine, where most points
+land on an SRAM and move into a channel. At 72 um the band row has eight
+points, of which two lie beside the dense row, and the spine six, so the top
+holds 21 groups, 454 cells.
 
 The foot of the band is its lowest 13 um over the lanes, where the global
 route of the top overflows (run record "Top global-route overflow"). The
@@ -1342,10 +1343,11 @@ it.
 Level               Groups     Cells     Share of the level's cells Flops
 =================== ========== ========= ========================== ============
 Lane                15         330       0.91%                      4 ``rx_clk``, 26 ``core_clk``
-Top                 20         430       0.94%                      2 ``hclk``, 28 ``core_clk``
+Top                 21         454       1.00%                      2 ``hclk``, 32 ``core_clk``
 =================== ========== ========= ========================== ============
 
-The counts are those of runs spares-lane-2 and spares-top-2.
+The counts are those of run make-signoff-4, against the cells that the
+placement reports before the spares are added (36,327 and 45,584).
 
 Reference change
 ----------------

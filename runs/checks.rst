@@ -225,3 +225,28 @@ logic, the counts of release 1.1. CI met its aim of 20 minutes in this trial.
 The top's mutant check took as long as the whole run, so it still sets CI's
 length. The log stamps only the start and the end, so the length of the path
 through the lane's recovery stage to the top's early sign-off was not read.
+
+CI at release 1.3
+-----------------
+
+Release 1.3 adds the spare groups to the lane's placement and their items to
+the floorplan check, and the sources take release 1.2's change, so CI was
+timed again. One trial ran ``.ci/run`` from a fresh clone of commit
+``17ac54f`` with ``env -i``, an empty home folder, and only ``PATH`` and
+``FLOW_HOME`` passed. A whole sign-off run of the lane (10 jobs) ran beside
+it.
+
+=================================== ==============
+Figure                              ``17ac54f``
+=================================== ==============
+Start (UTC)                         22:58:20
+End (UTC)                           23:17:29
+Whole ``.ci/run``                   19.2 min (1,149 s)
+Top: mutants                        19.1 min (1,145 s)
+Load during the run                 2.9 to 19.0,
+                                    mean 11.5
+=================================== ==============
+
+Every step passed, with the floorplan check holding the lane's 330 spares
+(present, tied and on their chains). CI met its aim of 20 minutes in this
+trial, by 0.8 minutes. The top's mutant check still sets its length.

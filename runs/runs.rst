@@ -185,6 +185,22 @@ spares-lane-2       lane  routed with      +10.0  0       +9.3  0        0     6
 spares-top-2        top   routed with      +10.2  0       +12.4 26       0     52.6% of     spares.rst
                           spares (flow's                                       50,647 um2
                           figures)                                             placed
+respin-ref-1        both  routed from RTL  +10.1  0       +12.1 49       0     --           spares.rst
+                          with release
+                          1.2's change,
+                          no spares
+                          (flow's
+                          figures)
+spares-main-1       both  routed with      +12.6  0       +9.1  19       0     53.7% of     spares.rst,
+                          spares, strip                                        50,647 um2   release_1.3.rst
+                          groups under
+                          the lanes; own
+                          checks pass
+make-signoff-4      both  release 1.3,     +12.6  0       +9.1  19       0     53.7% of     release_1.3.rst
+                          make signoff                                         50,647 um2
+                          from a clean
+                          clone with the
+                          release bars
 =================== ===== ================ ====== ======= ===== ======== ===== ============ ================
 
 The RTL was frozen at commit ``384edf9``, after runs lane-signoff-3 and the

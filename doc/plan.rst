@@ -1081,11 +1081,9 @@ the top is the die's core less the lane footprints and the keep-out.
 .. image:: images/ulc_top.png
    :width: 100%
 
-The routed top of run make-signoff-3, release 1.2, after its ECO (``make
-top-eco-picture``), north up, without its supply nets. At this scale it looks
-as release 1.1's. The
-keep-out is the dark square at the foot of the spine, under the two local-sum
-stores.
+The routed top of run make-signoff-4, release 1.3 (``make
+top-final-picture``), north up, without its supply nets. The keep-out is the
+dark square at the foot of the spine, under the two local-sum stores.
 
 .. list-table::
    :header-rows: 1

@@ -1,133 +1,134 @@
 Spare cells in both levels
 ==========================
 
-Runs spares-lane-2 and spares-top-2 built the lane and then the top from
-synthesis to hand-off (``make lane-handoff top-handoff THREADS=4``) with the
-spare groups of the plan's section Spare cells, on commit ``f25e4e4`` and the
-spare commits. The reference is a build of the same sources without spares,
-made by the same targets on the same machine. Its stages read the same RTL,
-constraints and scripts, apart from the spares. The lane's synthesized
-netlist is identical in both. The top's differs, because its synthesis reads
-the lane's timing view, which the lane's new placement changes. Both columns
-give the flow's own figures from the stage logs, not sign-off's.
+Release 1.3 places spare groups in both levels right after global placement
+(``flow/common/spares.tcl``, plan section Spare cells). The figures of this
+record come from the release run make-signoff-4, whose layout is byte for
+byte that of the checkout build of commit ``17ac54f`` (run spares-main-1)
+on which the spare report and the own checks ran first.
 
-Runs spares-lane-1 and spares-top-1 were the same build on the commit before
-the lane's converter reset kept its hold check in the lane's views. They gave
-the same spares and placements, and are not recorded further.
+Grid and counts
+---------------
 
-Spares placed
--------------
-
-The placement logs give the groups and their share of each level's cells:
+The placement log of each level:
 
 .. code-block:: text
 
    spares: 15 groups, 1 grid points without room, aoi22 60, oai22 60, inv 60, nand2 30, nor2 30, xor2 15, buf 15, flop 30, tie 30
    spares: 330 spare cells, 0.91% of the level's 36327 cells
-   spares: 20 groups, 22 grid points without room, aoi22 80, oai22 80, inv 80, nand2 40, nor2 40, xor2 20, buf 20, flop 30, tie 40
-   spares: 430 spare cells, 0.94% of the level's 45584 cells
+   spares: 21 groups, 20 grid points without room, aoi22 84, oai22 84, inv 84, nand2 42, nor2 42, xor2 21, buf 21, flop 34, tie 42
+   spares: 454 spare cells, 1.00% of the level's 45584 cells
 
-The first try at the top put two grid groups with ``core_clk`` flops into
-the strip under the lanes, because the lowest grid row lay 10 um above the
-core's foot and its points moved into the strip to find room. That gave 474
-cells (1.04%). The strip is now blocked for the grid once its own gate-only
-groups are placed, and the count fell to 430.
+The budget is 1% of the cells before the spares are added: 363 in the lane
+and 456 in the top. The spare report counts against the routed cells with
+signal pins, spares included: 0.86% of 38,323 and 0.85% of 53,499.
 
-The final DEF and netlist of both levels still hold every spare. A count of
-the instances in ``final.def`` gives the same kinds as above, every gate input
-and flop D on a tie net of its own group, every gate output open, and every
-spare flop in the chain list of its clock:
+========================== ====================== =============================
+Groups                     Lane                   Top
+========================== ====================== =============================
+Domain groups              2, ``rx_clk`` flops    1, ``hclk`` flops
+Dense row                  --                     4, ``core_clk`` flops
+Strip, gate-only           --                     4, two under each span of
+                                                  four lanes
+Grid                       13, 26 x 29.4 um       12, 72 um
+Flops by clock             ``rx_clk`` 4,          ``hclk`` 2, ``core_clk`` 32
+                           ``core_clk`` 26
+Cell area of the spares    41.3 um^2              55.0 um^2
+========================== ====================== =============================
 
-============ ======= ======= ======================================
-Level        Groups  Cells   Flops by chain
-============ ======= ======= ======================================
-Lane         15      330     4 on ``rx_clk``, 26 on ``core_clk``
-Top          20      430     2 on ``hclk``, 28 on ``core_clk``
-============ ======= ======= ======================================
+Every spare is on the final DEF and netlist. The spare report (``make
+check-spares``) finds every gate input and flop D on a tie cell of its group
+(735 inputs in the lane, 1,021 in the top), every gate output open, and
+every spare flop on its own clock's scan chain. The shift check flushes all
+18 chains with them.
 
-Release 1.2's change, 7 AOI22, 1 OAI22, 2 NOR2 and 10 INV around the eight
-``CTRL.lane_en`` registers, finds distinct spares within 11.5 um of its
-registers in the top's final DEF, against the criterion of 25 um.
+Distances
+---------
 
-Effect on the layout
---------------------
+The farthest logic cell from a spare of each kind, Manhattan, cell centre to
+cell centre:
 
-==================================== ================ ================ ================ ================
-Figure                               Lane, reference  Lane, spares     Top, reference   Top, spares
-==================================== ================ ================ ================ ================
-Cells after placement                36,617           36,907           46,986           47,000
-Setup at placement, SS (ps)          +25.2            +29.3            +56.3            +52.7
-Setup at global route, SS (ps)       +9.2             +8.1             +12.5            +10.3
-Hold at global route, FF (ps)        +10.1            +10.0            +8.4             +2.5
-Global-route overflow, top           --               --               49 tracks on 37  26 tracks on 19
-                                                                       edges            edges
-Hold buffers inserted                745              746              3,496            2,208
-Final setup, SS (ps)                 +10.0            +10.0            +10.1            +10.2
-Final hold, FF (ps)                  +10.1            +9.3             +12.1            +12.4
-Final cells                          37,860           38,323           52,476           51,158
-Final cell area (um2)                6,357.9          6,383.3          8,524.6          8,473.8
-Power at TT (mW)                     136.14           136.80           134.62           135.46
-SLVT share                           5.8%             5.7%             1.4%             0.9%
-==================================== ================ ================ ================ ================
+============ =========== =========== ================
+Kind         Lane        Top         Top, strip
+============ =========== =========== ================
+AOI22        30.3 um     77.7 um     55.2 um
+OAI22        28.6 um     76.9 um     54.1 um
+INV          30.1 um     77.9 um     55.7 um
+NAND2        29.2 um     78.5 um     55.1 um
+NOR2         28.5 um     77.9 um     54.4 um
+XOR2         32.2 um     78.1 um     57.0 um
+BUF          30.7 um     78.5 um     56.8 um
+Flop         30.2 um     78.1 um     --
+============ =========== =========== ================
 
-The lane gains 330 cells at placement, 25 um2 of final cell area and
-0.66 mW. Its slack, its global route (no overflow left in either) and its
-hold buffers move no more than between two placements. Its tightest gcell
-is the same in both runs, at 93% of capacity.
+The top's farthest cells lie in the spine above the keep-out (x about 287
+um, y 46 to 118 um), between the grid's spine columns.
 
-The top gains 14 cells at placement. Its overflow, hold buffers and final
-cell count fell. The top's synthesis and the lanes' views both differ from
-the reference, and the spares change the legalized placement and the scan
-order, so these differences cannot be put down to the spares. The top's hold
-at FF after global route was +2.5 ps before the routed repair, and the
-final hold is +12.4 ps. In the congestion map of the placed top, the groups
-in the band sit at its middle, above the overflowing foot.
+Reference change
+----------------
 
-The history channels beside the upper SRAMs fill to 50.7% and 34.2% at
-placement, against 44.9% and 29.6% in the reference. Two grid groups lie in
-each of the two channels (about 5.5 um2 of cells each), so most of the rise
-comes from the different placement. The channels were sized for 45%.
+Release 1.2's change in spare kinds, from the spare report of the top:
 
-Checks
-------
+.. code-block:: text
 
-On the levels of these runs:
+   spares: reference u_ahb.ctrl_lane_en[0] at (219.5, 233.1): aoi22 spare_02_aoi22_2 10.7 um, inv spare_02_inv_0 10.3 um
+   spares: reference u_ahb.ctrl_lane_en[1] at (221.0, 229.6): aoi22 spare_02_aoi22_3 6.3 um, inv spare_01_inv_3 15.3 um
+   spares: reference u_ahb.ctrl_lane_en[7] at (230.8, 229.1): oai22 spare_03_oai22_2 4.9 um
+   spares: PASS reference change, distinct spares within 25 um     20 of 20   (target 20 gates, 8 AOI/OAI)
 
-======================================================= ==========================================
-Check                                                   Result
-======================================================= ==========================================
-``make check-floorplan`` (lane, placed)                 PASS
-``make eq-lane`` (placed lane against RTL)              EQUIVALENT, exit 0
-``make early-lane``                                     SIGNOFF PARTIAL, every run check passed
-``make check-floorplan-top`` (top, placed)              PASS
-``make check-scan-lane`` on the lane's ``final.v``      PASS, 2 chains, flush and pattern
-``make check-scan-top`` on both ``final.v``             PASS, 18 chains, flush and pattern
-Lane sign-off ``structure``, ``equiv``, ``crossings``,  PASS each
-``electrical``, ``placement``, ``clocks``
-Lane sign-off ``slack``                                 PASS, setup +13.2 ps, hold +9.1 ps
-Top sign-off ``structure``, ``equiv``, ``crossings``,   PASS each
-``electrical``, ``placement``
-Top sign-off ``slack``                                  PASS, setup +17.1 ps, hold +12.3 ps
-Lane sign-off ``power``                                 PASS, 14.46 mW on the workload
-Lane sign-off ``drc``                                   PASS, on 36 of the lane's 126 windows
-======================================================= ==========================================
+Every one of the 20 gates lies within 15.3 um of its register, against 25
+um.
 
-Each sign-off check ran alone (``signoff run signoff/ulc_lane.toml --only
-CHECK -j 4``, and the same for the top). Release 1.2's lane had +14.0 ps of
-setup and +9.8 ps of hold at sign-off, and its top +12.5 ps and +12.2 ps.
-Its lane drew 14.47 mW on the same workload.
+Cost
+----
 
-The lane's equivalence proof drops no spare. The spare gates have no load
-and the spare flops feed only the scan inputs of the next flops, so with
-``scan_en`` held low none of them reaches an output. Sign-off's ``equiv``
-compares the final netlist with the synthesized one, which has no spares,
-and passes on both levels for the same reason.
+Against release 1.2 (make-signoff-3) and against a build of the same sources
+without spares (run spares-ref-1, the flow's figures):
 
-The router's repair warns at every stage after placement that the spare
-ties hold too many pins and leaves them, since they are dont_touch. Each tie
-drives up to 25 inputs. Neither Liberty nor the constraints limit fanout,
-and ``electrical`` passes.
+================================= ============ ============ ============ ============ ============
+Figure                            Lane, 1.2    Lane, 1.3    Top, 1.2     Top, 1.3     Top, no
+                                                                                      spares
+================================= ============ ============ ============ ============ ============
+Cells, routed                     37,860       38,323       52,221       53,499       52,476
+Cell area (um^2)                  6,357.9      6,383.3      8,470.2      8,670.1      8,524.6
+Hold buffers                      745          746          3,354        4,612        3,629
+Setup at sign-off, SS (ps)        +14.0        +13.2        +12.5        +12.6        --
+Hold at sign-off, FF (ps)         +9.8         +9.1         +12.2        +12.3        --
+Power at TT (mW)                  14.47        14.46        216.1        216.18       --
+Global-route overflow (tracks)    --           --           26 on 20     19 on 16     49 on 37
+================================= ============ ============ ============ ============ ============
 
-Not run: ``lvs``, ``ir`` and ``gatesim`` at either level, and ``drc`` at
-the top. The lane's ``drc`` ran on the windows that the check draws by
-default, not on the whole lane.
+The lane grows by 463 cells and 25.4 um^2: its 330 spares of 41.3 um^2 and
+133 other cells, while its area and power fall where the repairs differ. Its
+setup and hold move by less than a picosecond.
+
+The top grows by 1,278 cells and 199.9 um^2, against 454 spares of 55.0
+um^2. The rest are hold buffers: 4,612 against 3,354. Of them 1,123 sit
+between registers of ``u_hist`` and 519 between registers of ``u_synth``.
+The global-route stage's hold repair placed them against the estimate, on
+583 endpoints, and once routed they hold 60 ps or more. The build without
+spares held 3,629 and a build with the strip groups placed otherwise
+(spares-top-2) 2,377, so the count follows the placement and the clock tree
+that the spares move, rather than the spares themselves. This stays open in
+``signoff/pending`` (``top_hold_buffers_1_3``).
+
+The first top build with spares missed setup at SS by 11.3 ps once routed.
+The global-route stage's hold repair and its legalization had taken setup
+from +11.0 to -5.8 ps on the synthesis bank's column adders. The stage now
+repairs setup again on its new routes, and the same placement ended at +10.0
+ps in the flow and +12.6 ps at sign-off.
+
+Earlier runs
+------------
+
+Runs spares-lane-2 and spares-top-2 were the first whole builds with spares
+(``THREADS=4``). Their top put a gate-only group of the strip at the spine's
+foot, outside the strip under the lanes, and the spare report failed it. The
+strip groups now go span by span under the lanes, and the spine's foot takes
+two grid groups with ``core_clk`` flops instead.
+
+Not run
+-------
+
+``lvs`` beyond sign-off's own run, and a change made from the spares, which is
+the next release's (review row S7).

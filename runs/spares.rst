@@ -79,6 +79,31 @@ Release 1.2's change in spare kinds, from the spare report of the top:
 Every one of the 20 gates lies within 15.3 um of its register, against 25
 um.
 
+Judged at placement and global route
+------------------------------------
+
+The spares were judged on the placed and globally routed levels before
+either was routed in detail, against run respin-ref-1, the same sources
+without spares (flow's figures, setup at SS and hold at FF in ps):
+
+=================================== ============ ============ ============ ============
+Figure                              Lane, no     Lane,        Top, no      Top,
+                                    spares       spares       spares       spares
+=================================== ============ ============ ============ ============
+Setup at placement                  +25.2        +29.3        +56.3        +58.5
+Setup at global route               +9.2         +8.1         +12.5        +31.3
+Hold at global route                +10.1        +10.0        +8.4         +8.3
+Global-route overflow (tracks)      0            0            49 on 37     19 on 16
+History channels at placement       --           --           44.9%,       50.7%,
+                                                              29.6%        34.1%
+=================================== ============ ============ ============ ============
+
+In the congestion map of the placed top the groups in the band sit at its
+middle and in the dense row above the foot, where the overflow stays. Two
+grid groups lie in each history channel, about 5.5 um^2 of cells each, so
+most of the channels' rise comes from the different placement. The channels
+were sized for 45%.
+
 Cost
 ----
 

@@ -11,24 +11,24 @@ AHB fabric on its north edge. These notes give what you need for that. The
 ports and registers are specified in the interface specification, and the
 function, clocks and floorplan in the specification and plan.
 
-These notes describe release 1.2 (commit ``9c89c5e``). Its figures come
-from the run of record, make-signoff-3, which ran ``make signoff`` on a clean
-checkout. It rebuilt release 1.1's databases of both levels, ran the ECO of
-release 1.2 on them, ran sign-off whole on what ships (the lane and the ECO'd
-top) and ran the project's own checks on them, among them the reports across
+These notes describe release 1.3 (commit ``4135594``). It was built whole
+from RTL in the run of record, make-signoff-4, which ran ``make signoff`` on
+a clean checkout: both levels from RTL to GDS, sign-off whole on the lane and
+the top, and the project's own checks on them, among them the reports across
 the lanes and the top with the routed lane in all eight places (``make
 top-reports``, called "top reports" below). Both gave SIGNOFF PASS under the
 release bars, and every own check passed. Every table names the run of each
-figure. A figure marked "estimate" rests on the SRAMs' typical-only timing
-view or on the SRAM powers assumed in section Power.
+figure. Tables that name an earlier run give figures that release 1.3 did not
+measure again. A figure marked "estimate" rests on the SRAMs' typical-only
+timing view or on the SRAM powers assumed in section Power.
 
-Release 1.2 changes the reset value of ``CTRL.lane_en`` from 0xFF to 0x00
-(section Lane enables after a core reset), and adds a hold buffer ahead of the
-converter reset pins of lanes 6 and 7. Its ports, floorplan, port budgets and
-lane are those of release 1.1 (commit ``892652c``, run make-signoff-2), whose
-figures the tables below keep where the ECO left them unchanged. Release 1.0
-(commit ``0acf6d4``, run make-signoff-1) has the same RTL as release 1.1, and
-release 1.1 changed the layout and the shift mode's hold checks.
+Release 1.3 carries release 1.2's reset value of ``CTRL.lane_en``, 0x00
+(section Lane enables after a core reset), in its RTL, and adds spare cells
+to both levels (section Spare cells), which lengthen the scan chains. Its
+ports, pins, outline, floorplan and port budgets are those of releases 1.1
+and 1.2. Release 1.2 (commit ``9c89c5e``, run make-signoff-3) was an ECO on
+release 1.1's routed top (commit ``892652c``, run make-signoff-2), and release
+1.0 (commit ``0acf6d4``, run make-signoff-1) has the RTL of release 1.1.
 
 
 Outline and floorplan
@@ -527,30 +527,30 @@ The block defines no capture mode.
      - ``scan_out``
    * - 2k, for lane k
      - Lane k's converter clock
-     - 512
-     - 511
+     - 516
+     - 515
      - As loaded
    * - 2k + 1, for lane k
      - Lane k's ``core_clk``
-     - 7,318
-     - 7,318
+     - 7,344
+     - 7,344
      - As loaded
    * - 16
      - The top's ``core_clk``
-     - 12,019
-     - 12,019
+     - 12,051
+     - 12,051
      - Inverted
    * - 17
      - The top's ``hclk``
-     - 110
-     - 110
+     - 112
+     - 112
      - As loaded
 
 A converter chain shifts in one cycle less than its flop count, because its
 first seven flops capture on the falling edge of the scan clock. Chain 16 has
 an odd number of inverting links, so its output is the complement of what was
-loaded. The longest chain sets the shift time, 12,019 cycles or 120.2 us a
-load at 100 MHz. ``scan_en`` reaches every scan flop through a buffer tree of
+loaded. The longest chain sets the shift time, 12,051 cycles or 120.5 us a
+load at 100 MHz. The counts include the spare flops (section Spare cells). ``scan_en`` reaches every scan flop through a buffer tree of
 the top (303 buffers in top-route-4).
 
 The tree stage stitches the chains again once the clock trees are built. Each
@@ -707,10 +707,55 @@ of the top's core registers, by 47.7 to 71.1 ps at SS in make-signoff-2. The
 lead offsets the SRAMs' 50 ps hold time, which spares their input paths many
 hold buffers. The routed top holds 3,352 hold buffers in make-signoff-2, 1,307
 of them at SRAM inputs, against 16,058 in top-route-5, where the SRAMs were
-clocked after their registers. Release 1.2's ECO adds two, on the converter
-resets of lanes 6 and 7. The lead was planned for the fakeram view, so
+clocked after their registers. The lead was planned for the fakeram view, so
 plan it again for the real memories' hold time and clock to output
 (``top_sram_clock_lead`` in ``flow/top/settings.tcl``).
+
+
+Spare cells
+===========
+
+Both levels carry spare groups for a later change in the metal layers alone.
+Each group holds four AOI22, four OAI22, four INV, two NAND2, two NOR2, one
+XOR2, one BUF and two scan flops, in LVT cells of drive 1 (the buffer 2), with
+every gate input and each flop's D on a TIELO cell of the group. Gate outputs
+are open. The flops are clocked by the domain around them and sit on that
+domain's scan chain, so full scan holds and a change can use them without a
+new clock route. Gate-only groups along the strip under the lanes hold no
+flops, since no top clock reaches that strip.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 12 14 60
+
+   * - Level
+     - Groups
+     - Cells
+     - Where
+   * - ``ulc_lane``
+     - 15
+     - 330
+     - Grid of 26 x 29.4 um, two groups with ``rx_clk`` flops beside the
+       capture flops and the elastic buffer's write side, the rest with
+       ``core_clk`` flops
+   * - ``ulc_top``
+     - 21
+     - 454
+     - Grid of 72 um, one group with ``hclk`` flops beside ``top_ahb``, four
+       in a row just above the foot of the north band over the ``CTRL``
+       registers, four gate-only groups in the strip under the lanes, the rest
+       with ``core_clk`` flops
+
+Every spare instance is named ``spare_G_KIND_I`` (group, kind and index, for
+example ``spare_03_aoi22_1``), so a change finds them by name and master. The
+layout flow marks the gates and ties dont_touch. The netlist and DEF carry no
+such attribute, so if you run any optimization on the block's netlist, keep
+``spare_*`` from being removed or resized. The spares add no path in the
+functional mode, since no gate output is connected and the flops feed only
+the next flop's scan input. The spare report (``make check-spares``) gives
+each level's spares by kind and clock, and shows that release 1.2's change
+(20 gates in spare kinds, 8 of them AOI or OAI) finds its gates within 25 um
+of the eight ``CTRL.lane_en`` registers.
 
 
 Limitations and open items
@@ -720,25 +765,23 @@ Limitations and open items
   must merge the real memories, with the same outline and pins, and time the
   block again with their real views. The top's DRC took each SRAM as its LEF
   pins.
-- The top's global route ends 26 tracks over the router's reserve on 20 gcell
-  edges, 18 of them on 18 edges in the lowest rows of the north band
-  (make-signoff-2). Detailed routing ends with no violation.
+- The top's global route ends 19 tracks over the router's reserve on 16 gcell
+  edges, 13 of them in the north band (make-signoff-4). Detailed routing ends
+  with no violation.
 - The top's IR drop assumes the supply at every M7 strap, not the chip's bumps
   and grid.
 - The shipped top was timed flat across the lanes and the top in both modes at
-  SS, TT and FF (run make-signoff-3, ``make top-reports``), and every figure
-  is at or above 0. The worst hold is +0.6 ps in the functional mode at FF, at
-  ``scan_out[16]``, and +8.5 ps in shift at FF, from ``rx7_rst_n`` to the
-  first stage of lane 7's reset synchronizer into ``core_clk``. On release
-  1.1's layout that path missed by 0.8 ps (run flat-timing-1), because lane 7
-  has the latest core tree, and release 1.2's ECO put a hold buffer ahead of
-  the ``rx_rst_n`` pins of lanes 6 and 7. In shift the top delivers
-  ``core_clk`` to the lanes' pins about 150 ps after ``rxN_clk`` at SS
-  (top-route-4). The flat runs time the lanes' paths between the two clocks
-  with the top's trees. In lanes 0 and 7 no path from a converter-clock flop
-  into a core-clock flop carries a hold check in shift, since those paths
-  start at the elastic buffer's write side, which the shift constraints leave
-  out of the hold checks at D pins.
+  SS, TT and FF (run make-signoff-4, ``make top-reports``), and every figure
+  is at or above 0. The worst hold is +9.3 ps at FF in both modes, inside
+  lane 3. Every path from a converter reset ``rxN_rst_n`` holds by 25.0 ps or
+  more in shift at FF, since the lane's views keep that hold check and the
+  top's hold repair covers it (on release 1.1's layout lane 7's missed by 0.8
+  ps). In shift the top delivers ``core_clk`` to the lanes' pins about 150 ps
+  after ``rxN_clk`` at SS (top-route-4). The flat runs time the lanes' paths
+  between the two clocks with the top's trees. In lanes 0 and 7 no path from
+  a converter-clock flop into a core-clock flop carries a hold check in
+  shift, since those paths start at the elastic buffer's write side, which
+  the shift constraints leave out of the hold checks at D pins.
 - DRC reports 115,672 markers in the 14 rules that the kit's stock blocks
   break too in the top, and 14,830 in 11 such rules in the lane
   (make-signoff-2). Your chip-level DRC will see them.

@@ -77,6 +77,7 @@ module top_ahb
   logic        core_reg;
   logic        core_up;
   logic        ack_seen;
+  logic        armed_seen;
   logic        request;
   logic        waiting;
   logic [11:2] req_addr;
@@ -130,14 +131,14 @@ module top_ahb
         H_START: begin
           if (!core_up) begin
             hstate <= H_ERROR1;
-          end else if (!waiting) begin
+          end else if (armed_seen && !waiting) begin
             hstate <= H_WAIT;
           end
         end
         default: begin
           if (!core_up) begin
             hstate <= H_ERROR1;
-          end else if (!waiting) begin
+          end else if (armed_seen && !waiting) begin
             hstate <= H_READY;
           end
         end
@@ -149,7 +150,7 @@ module top_ahb
   always_ff @(posedge hclk) begin
     if (!hrst_n || !core_rst_h_n) begin
       request <= 1'b0;
-    end else if ((hstate == H_START) && !waiting) begin
+    end else if ((hstate == H_START) && armed_seen && !waiting) begin
       request <= ~request;
     end
   end
@@ -181,7 +182,7 @@ module top_ahb
       end else begin
         ahb_hrdata <= '0;
       end
-    end else if ((hstate == H_WAIT) && core_up && !waiting && !req_write) begin
+    end else if ((hstate == H_WAIT) && core_up && armed_seen && !waiting && !req_write) begin
       ahb_hrdata <= resp_rdata;
     end
   end
@@ -229,12 +230,19 @@ module top_ahb
       .q  (ack_seen)
   );
 
-  // After a reset of either side, wait until the request matches the acknowledge once,
-  // so that a request left over from before the reset is never served.
+  ulc_sync u_armed_sync (
+      .clk(hclk),
+      .d  (armed),
+      .q  (armed_seen)
+  );
+
+  // A reset of the core side drops armed first and clears the acknowledge a cycle later, and
+  // armed rises again only once both are clear. hclk takes an acknowledge only while it sees
+  // armed, so a cleared acknowledge never ends a waiting access as if it were the answer.
   always_ff @(posedge core_clk) begin
     if (!hs_rst_n) begin
       armed <= 1'b0;
-    end else if (request_seen == acknowledge) begin
+    end else if (!acknowledge && !request_seen) begin
       armed <= 1'b1;
     end
   end
@@ -243,9 +251,11 @@ module top_ahb
 
   // serve one access; TAP_CMD waits for the lane
   always_ff @(posedge core_clk) begin
+    if (!armed) begin
+      acknowledge <= 1'b0;
+    end
     if (!hs_rst_n) begin
       cstate <= C_IDLE;
-      acknowledge <= 1'b0;
       tap_start <= 1'b0;
       tap_write <= 1'b0;
       tap_read_next <= 1'b0;

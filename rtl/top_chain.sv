@@ -16,7 +16,7 @@ module top_chain
     output logic        first_active,
     output logic        last_active,
     output logic        rx_sync,
-    input  logic [8:0]  start_block,
+    input  logic [8:0]  window_block,
     input  logic        any_joined,
     output logic        rd_req,
     output logic [11:0] rd_addr,
@@ -237,9 +237,9 @@ module top_chain
   assign push = inflight[2];
   assign inflight_count = 2'(inflight[0]) + 2'(inflight[1]) + 2'(inflight[2]);
 
-  // the burst's block lies in the window s - 254 to s + 1 around the last started block s
-  assign lap_distance = start_block[7:0] + 8'd1 - word_block;
-  assign expect_number = start_block + 9'd1 - {1'b0, lap_distance};
+  // the burst's block lies in the window w - 254 to w + 1 around the window count w
+  assign lap_distance = window_block[7:0] + 8'd1 - word_block;
+  assign expect_number = window_block + 9'd1 - {1'b0, lap_distance};
 
   // check the head at the first word of every accepted burst while forwarding
   assign fifo_check = rx_first && !first_active && !fifo_first;

@@ -25,6 +25,8 @@ module top_hist
     input  logic                   start_update,
     input  logic [LANES-1:0]       start_set,
     input  logic [4:0]             start_slot,
+    input  logic                   start_lap,
+    input  logic [8:0]             window_block,
     input  logic [LANES-1:0]       lane_up,
     input  logic [LANES-1:0]       joined,
     input  logic                   adapt_en,
@@ -123,6 +125,9 @@ module top_hist
   logic               e2_frame;
   logic [3:0]         e2_sub;
   logic [4:0]         e2_slot;
+  logic               e2_lap;
+  logic [5:0]         window_top;
+  logic               word_lap;
   logic [2*ERR_W-1:0] e2_data;
   logic               e2_read;
   logic [2:0]         e2_word;
@@ -139,9 +144,15 @@ module top_hist
     end
   end
 
+  // The burst's update block lies in the window w - 247 to w + 8 around the window count w, so a
+  // burst that comes before its block's records are stored finds the lap before and is skipped.
+  assign window_top = 6'((window_block + 9'd8) >> 3);
+  assign word_lap = window_top[5] ^ (word_slot > window_top[4:0]);
+
   always_ff @(posedge core_clk) begin
     e2_sub <= word_sub;
     e2_slot <= word_slot;
+    e2_lap <= word_lap;
     e2_data <= e1_data;
   end
 
@@ -230,6 +241,7 @@ module top_hist
   // per-lane history store and dispatch
   // ------------------------------------------------------------------
   logic [31:0]        slot_valid[LANES];
+  logic [31:0]        slot_lap[LANES];
   logic [LANES-1:0]   head_ok;
   logic [LANES-1:0]   burst_ok;
   logic [LANES-1:0]   up_prev;
@@ -280,6 +292,7 @@ module top_hist
     logic [31:0]        in_data;
     logic               pend_active;
     logic [4:0]         pend_slot;
+    logic               pend_lap;
     logic [4:0]         word_count;
     logic [3:0]         commit_count;
     logic               retry;
@@ -335,11 +348,13 @@ module top_hist
       if (!rst_n) begin
         pend_active <= 1'b0;
         pend_slot <= '0;
+        pend_lap <= 1'b0;
         word_count <= '0;
         commit_count <= '0;
       end else if (start_update && start_set[k]) begin
         pend_active <= 1'b1;
         pend_slot <= start_slot;
+        pend_lap <= start_lap;
         word_count <= '0;
         commit_count <= '0;
       end else if (commit_count == 4'd8) begin
@@ -475,7 +490,7 @@ module top_hist
     end
 
     // decide at the head of a burst whether this lane has a record
-    assign slot_now[k] = slot_valid[k][e2_slot];
+    assign slot_now[k] = slot_valid[k][e2_slot] && (slot_lap[k][e2_slot] == e2_lap);
     assign head_ok[k] = head_loaded && (head_slot == e2_slot) && slot_now[k];
 
     always_ff @(posedge core_clk) begin
@@ -533,7 +548,7 @@ module top_hist
     end
 
     // clear a slot when a new set begins to be written, when it is dispatched and when
-    // the lane goes down; set it when the eighth word is written
+    // the lane goes down; set it with the set's lap when the eighth word is written
     always_ff @(posedge core_clk) begin
       if (!rst_n) begin
         slot_valid[k] <= '0;
@@ -545,6 +560,7 @@ module top_hist
           end
           if (write_commit && (commit_count == 4'd7) && (pend_slot == 5'(s))) begin
             slot_valid[k][s] <= 1'b1;
+            slot_lap[k][s] <= pend_lap;
           end
         end
       end

@@ -17,12 +17,17 @@ module top_sched
     output logic             start_update,
     output logic [LANES-1:0] start_set,
     output logic [8:0]       start_block,
+    output logic [8:0]       window_block,
     output logic [LANES-1:0] joined,
     output logic             any_joined,
     output logic [LANES-1:0] lane_up,
     output logic [LANES-1:0] drop_event,
     output logic [LANES-1:0] overflow_event
 );
+
+  // One frame of 2048 samples at 4.323 core cycles a sample, 256 blocks
+  localparam int FRAME_CYCLES = 8855;
+  localparam int BLOCKS = 256;
 
   logic [LANES-1:0] ready_q;
   logic [LANES-1:0] first_q;
@@ -47,6 +52,8 @@ module top_sched
   logic             go;
   logic [LANES-1:0] started;
   logic [LANES-1:0] skipping;
+  logic [13:0]      block_phase;
+  logic             block_step;
 
   // capture the lane status at the boundary
   always_ff @(posedge core_clk) begin
@@ -123,6 +130,28 @@ module top_sched
       in_step <= ((in_step & ~skipping) | started) & up_q & lane_en;
       consumed <= (consumed & ready_q) | started;
       skipped <= (skipped | skipping) & up_q;
+    end
+  end
+
+  // The lap windows of both stores follow the last started block. While no lane is joined no block
+  // starts, so the count goes on at the block rate, and a burst of a later frame never meets the
+  // stored sums or records of an earlier one.
+  assign block_step = (block_phase >= 14'(FRAME_CYCLES - BLOCKS));
+
+  always_ff @(posedge core_clk) begin
+    if (!rst_n) begin
+      window_block <= '0;
+      block_phase <= '0;
+    end else if (go) begin
+      window_block <= expected;
+      block_phase <= '0;
+    end else if (!any_joined) begin
+      if (block_step) begin
+        window_block <= window_block + 9'd1;
+        block_phase <= block_phase + 14'(BLOCKS) - 14'(FRAME_CYCLES);
+      end else begin
+        block_phase <= block_phase + 14'(BLOCKS);
+      end
     end
   end
 

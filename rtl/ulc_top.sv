@@ -468,6 +468,7 @@ module ulc_top
   logic             start_update;
   logic [LANES-1:0] start_set;
   logic [8:0]       start_block;
+  logic [8:0]       window_block;
   logic [LANES-1:0] joined;
   logic             any_joined;
   logic [LANES-1:0] lane_up;
@@ -550,6 +551,7 @@ module ulc_top
       .start_update(start_update),
       .start_set(start_set),
       .start_block(start_block),
+      .window_block(window_block),
       .joined(joined),
       .any_joined(any_joined),
       .lane_up(lane_up),
@@ -614,7 +616,7 @@ module ulc_top
       .first_active(first_active),
       .last_active(last_active),
       .rx_sync(sum_sync),
-      .start_block(start_block),
+      .window_block(window_block),
       .any_joined(any_joined),
       .rd_req(lsum_rd_req),
       .rd_addr(lsum_rd_addr),
@@ -663,6 +665,8 @@ module ulc_top
       .start_update(start_update),
       .start_set(start_set),
       .start_slot(start_block[7:3]),
+      .start_lap(start_block[8]),
+      .window_block(window_block),
       .lane_up(lane_up),
       .joined(joined),
       .adapt_en(ctrl_adapt),

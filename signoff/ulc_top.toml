@@ -77,8 +77,8 @@ reason = "reset pins of the hardened lanes, each synchronized inside the lane in
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_ahb.request", "u_ahb.acknowledge"]
-reason = "register handshake between hclk and core_clk, each way through two flops"
+from = ["u_ahb.request", "u_ahb.acknowledge", "u_ahb.armed"]
+reason = "register handshake between hclk and core_clk, each way through two flops; armed tells hclk that the core side has not been reset since it last armed"
 
 [[crossing]]
 scheme = "qualified"

@@ -241,7 +241,6 @@ module top_hist
   // per-lane history store and dispatch
   // ------------------------------------------------------------------
   logic [31:0]        slot_valid[LANES];
-  logic [31:0]        slot_lap[LANES];
   logic [LANES-1:0]   head_ok;
   logic [LANES-1:0]   burst_ok;
   logic [LANES-1:0]   up_prev;
@@ -315,6 +314,8 @@ module top_hist
     logic               head_clk;
     logic               head_loaded;
     logic [4:0]         head_slot;
+    logic               head_here;
+    logic               lap_match;
     logic [63:0]        hold;
     logic               hold_clk;
     logic               hold_pending;
@@ -439,7 +440,7 @@ module top_hist
       end else begin
         sram_addr[k] = {prefetch_target, 3'd0};
       end
-      sram_wd[k] = retry ? staging : {in_data, staging[95:0]};
+      sram_wd[k] = retry ? {staging[127:64], pend_lap, staging[62:0]} : {in_data, staging[95:64], pend_lap, staging[62:0]};
     end
 
     always_ff @(posedge core_clk) begin
@@ -490,8 +491,10 @@ module top_hist
     end
 
     // decide at the head of a burst whether this lane has a record
-    assign slot_now[k] = slot_valid[k][e2_slot] && (slot_lap[k][e2_slot] == e2_lap);
-    assign head_ok[k] = head_loaded && (head_slot == e2_slot) && slot_now[k];
+    assign head_here = head_loaded && (head_slot == e2_slot);
+    assign lap_match = (head[63] == e2_lap);
+    assign slot_now[k] = slot_valid[k][e2_slot] && (!head_here || lap_match);
+    assign head_ok[k] = head_here && slot_valid[k][e2_slot] && lap_match;
 
     always_ff @(posedge core_clk) begin
       if (!rst_n) begin
@@ -510,11 +513,11 @@ module top_hist
       if (tap_here) begin
         rec_next = tap_word;
       end else if (e2_sub == 4'd0) begin
-        rec_next = head[63:0];
+        rec_next = {1'b0, head[62:0]};
       end else if (e2_sub == 4'd1) begin
         rec_next = head[127:64];
       end else if (!e2_sub[0]) begin
-        rec_next = sram_rd[k][63:0];
+        rec_next = {1'b0, sram_rd[k][62:0]};
       end else begin
         rec_next = hold;
       end
@@ -548,7 +551,7 @@ module top_hist
     end
 
     // clear a slot when a new set begins to be written, when it is dispatched and when
-    // the lane goes down; set it with the set's lap when the eighth word is written
+    // the lane goes down; set it when the eighth word is written
     always_ff @(posedge core_clk) begin
       if (!rst_n) begin
         slot_valid[k] <= '0;
@@ -560,7 +563,6 @@ module top_hist
           end
           if (write_commit && (commit_count == 4'd7) && (pend_slot == 5'(s))) begin
             slot_valid[k][s] <= 1'b1;
-            slot_lap[k][s] <= pend_lap;
           end
         end
       end

@@ -304,15 +304,14 @@ the crossing bound, the IR-drop split and the port counts sound.
      - Fixed in the RTL and the specification (section Memories): a valid
        flop per block, set when the block's sums are stored and cleared when
        its burst passes, at core reset and one frame after the last lane
-       leaves; the lap bit is checked against a window around the local
-       count. A burst that arrives less than a frame after the last lane
-       left can still pair with same-lap sums that were never passed, which
-       the specification allows as a late burst.
+       leaves, and the lap bit checked against a window around the node's
+       block count, which goes on at the block rate while no lane is joined
+       (V3, release 1.6).
      - Run ``test=upstream``: the upstream node returns less than a frame
-       after every lane left, and the bursts of blocks 277 to 294 pair with
-       the unpassed sums of blocks 21 to 38 as late bursts, then after two
-       frames every burst passes with a zero local term. Run
-       ``test=reset_core`` for the core reset. Both pass.
+       after every lane left, and the bursts of blocks 277 to 294 pass with
+       a zero local term, as every burst does after two frames. Run
+       ``test=idle_lap`` for a later frame after every lane left, and
+       ``test=reset_core`` for the core reset.
    * - R19
      - A lane that is down for a few microseconds writes no history records,
        but errors for its down time still return. Its slots hold records of
@@ -691,3 +690,67 @@ shows it. Run make-signoff-6 is the release run of 1.5.
        run make-signoff-6): the bus hangs on pulses of 2 and 3 core cycles
        with the toggles set, and the first access after a 2-cycle reset
        completes. Run, passes.
+
+Release 1.6 repairs
+===================
+
+Three faults of release 1.5 showed at the ports with legal input and gave wrong
+data with no flag. Each fix is in the RTL of the top and in the interface
+specification or the specification and plan, and the last column names the run
+of the testbench that fails on release 1.5 and passes on release 1.6.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covering test or run
+   * - V1
+     - After an odd number of core register accesses, a reset of the core
+       side clears the acknowledge and so matches it to the waiting request.
+       The hclk side, not yet reset, takes that as the answer, and a CTRL
+       read cut by ``hresetn`` or ``core_rst_n`` ends with OKAY and the data
+       of the previous core register read.
+     - serious
+     - The core side sends its armed flag to hclk through its own
+       synchronizer. A reset drops it a cycle before the acknowledge is
+       cleared, it rises again only once request and acknowledge are both
+       clear, and hclk takes an acknowledge only while it sees the flag. A
+       cut read ends with OKAY and its own value or 0 under ``hresetn``, and
+       with ERROR or OKAY and its own value under ``core_rst_n`` (interface
+       specification, Resets at the ports and Where requests meet).
+     - ``test=reset_read``: both resets, odd and even access counts, the
+       reset 0 to 4 cycles after the read's address phase.
+   * - V2
+     - The history store's valid flops keep no lap. An error burst that comes
+       before its records are stored finds the set of the same slot from a
+       frame earlier, if that set was never dispatched, and updates the taps
+       with samples 8.3 us old. With an error return earlier than the record
+       storage, every update from the second frame on does so.
+     - serious
+     - Each slot keeps bit 8 of its set's update block, and a burst uses the
+       slot only when that lap equals the expected one, from the window
+       w - 247 to w + 8 around the block count w. A burst that comes before
+       its records are stored is skipped and sets STICKY bit 20
+       (specification and plan, History store).
+     - ``test=early_errors``: the first burst of frame 1 comes 10 cycles
+       after its block's last sample, and then every burst before its
+       records for three frames, and no tap may change.
+   * - V3
+     - The local-sum store's lap window follows the last started block,
+       which stands still while no lane is joined. Within the frame before
+       the valid flops are cleared, a burst of a later frame finds a
+       never-passed block of its number in the window and adds sums 256
+       blocks old. This is the residual corner of R18.
+     - serious
+     - The scheduler's block count goes on at the block rate while no lane
+       is joined, and both lap windows follow it, so a burst of a later
+       frame never pairs with an earlier frame's sums (specification and
+       plan, Local-sum store).
+     - ``test=idle_lap``: every lane leaves at block 100 to 200, the upstream
+       node comes back at the next frame, and every burst passes with a zero
+       local term and sets STICKY bit 16. ``test=upstream`` now expects its
+       bursts 256 blocks late to pass with a zero local term.

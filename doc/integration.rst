@@ -918,7 +918,6 @@ Limitations and open items
   ``make sim-late-start`` add holds up to the lane's tolerance of 42 cycles,
   the first overflowing hold at the worst phase and a boot of the top on
   either side of the tolerance (review row R24). Five mutants
-  survive with written reasons, and the residual corner of review row R18 is
-  not covered.
+  survive with written reasons.
 - ``ahb_haddr[1:0]`` and ``ahb_htrans[0]`` are not read, since the slave
   serves word transfers only.

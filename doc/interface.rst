@@ -400,20 +400,21 @@ window (section Memories). A burst outside these limits passes with a zero
 local term. A chain of nodes of this design meets both limits, because a
 node with ``first`` in effect sends block n only after block n+1 has started.
 
-The lap window follows the last block that the node started, so it stops
-when every lane has left, and stored sums that were never passed stay valid
-until 8,855 cycles (one frame) have passed with no lane joined. A burst that
-comes within that frame with the number of such a block, also a burst of the
-next frame, pairs with those sums as a late burst. After that frame every
-burst passes with a zero local term until a lane joins again.
+The lap window moves with the node's block count, which is the last started
+block while a lane is joined and goes on at the block rate while none is. A
+burst of block n therefore finds its local sums until block n+255 is started,
+8,820 core cycles after block n, whether lanes have left since or not, and a
+burst of a later frame never takes the sums of an earlier one. Stored sums
+that were never passed are cleared once 8,855 cycles (one frame) have passed
+with no lane joined.
 
 An err_in burst of update block n updates the taps of a lane when its first
 word comes after the records are stored (section Store timing of the
-specification and plan) and no later than 8,850 core cycles after the last
-transfer of sample 8n+7 at the pins of the latest up lane. Earlier, the slot is
-not valid and the update is skipped. Later, the slot may be in use for update
-block n+256, and the update is skipped or uses the newer records. The 8 us
-error delay of the statement of work lies inside this window.
+specification and plan) and before block n+248 is started, which is no sooner
+than 8,578 core cycles after the last transfer of sample 8n+7 at the pins of
+the latest up lane. A burst that comes after update block n-8 was started
+and before the records of block n are stored is skipped, and so is a later
+one. The 8 us error delay of the statement of work lies inside this window.
 
 
 With no lane enabled
@@ -1031,7 +1032,8 @@ output budgets of the 4 ns hclk period.
        a burst in progress is cut. Words on ``sum_in`` and ``err_in`` are
        ignored. Every lane is down. ``STATUS`` bit 21 is cleared. Core
        register accesses get ERROR, and one that was waiting when the reset
-       came ends with OKAY or ERROR. ID and SCRATCH are served.
+       came ends with ERROR, or with OKAY and for a read its register's value
+       from before the reset. ID and SCRATCH are served.
      - Core registers, taps and the synthesis hold their reset values, so the
        node has no role and no lane enabled until software sets them. Both
        receivers are out of sync and both senders silent until a flagged
@@ -1049,7 +1051,8 @@ output budgets of the 4 ns hclk period.
        write in flight is then done completely or not at all. Processing, the
        chain and the core registers go on unchanged, and ``STATUS`` bit 21
        goes on following the joined lanes. A read that the reset ends or
-       ignores returns 0 in every bit, bit 21 included.
+       ignores returns 0 in every bit, bit 21 included, and a read served on
+       the first three edges returns its register's value.
      - SCRATCH is 0. Core registers keep their values, bit 21 included.
    * - ``rxN_rst_n``
      - Lane N is down and adds zero from its next block on. Its history slots
@@ -1153,9 +1156,10 @@ The block is not made safe for an ``hresetn`` pulse shorter than 2 hclk
 cycles. A pulse that falls between two rising edges of hclk is never seen on
 the hclk side, but the synchronizer that takes ``hresetn`` into core_clk
 catches it whenever a rising edge of core_clk falls within it. That resets the
-core side of the register handshake alone and clears its acknowledge. The hclk
-side keeps its request, its state and SCRATCH, and the core registers, the
-chain and processing are not touched.
+core side of the register handshake alone, which drops its armed flag and
+clears its acknowledge. The hclk side keeps its request, its state and
+SCRATCH, and waits with any core register access while it sees the core side
+unarmed. The core registers, the chain and processing are not touched.
 
 The hclk side toggles the request one hclk cycle after the address phase of
 each core register access, and a reset of the hclk side (``hresetn`` of at
@@ -1178,9 +1182,9 @@ register access.
        still served, but the next core register access holds
        ``ahb_hreadyout`` low until the next reset.
    * - A core register access waiting, which makes the number odd
-     - Either the access is served and the bus goes on, or the access is
-       served and the next core register access holds ``ahb_hreadyout`` low
-       until the next reset, or the access itself holds it low until then.
+     - Either the access is served and the next core register access holds
+       ``ahb_hreadyout`` low until the next reset, or the access itself holds
+       it low until then.
    * - A core register access waiting, which makes the number even
      - Either the access is served, or it ends with OKAY without being
        served, so that a write has no effect and a read returns the data of
@@ -1241,15 +1245,18 @@ results.
    * - An error burst without its records
      - ``upd_valid`` is low for that lane, and the other lanes update. The
        burst is still forwarded on ``err_out``. ``STICKY`` bit 20 is set when
-       the lane is joined, ``adapt_en`` is set and the lane's slot is clear
-       at the burst's first word.
+       the lane is joined, ``adapt_en`` is set and the lane's slot is clear or
+       holds the records of another lap at the burst's first word. An error
+       burst that comes before its records are stored is such a burst
+       (section Timing windows).
    * - An error burst with ``adapt_en`` clear
      - Forwarded. The slots are used up as if dispatched, no tap changes and
        no sticky bit is set.
    * - The first burst after a realignment
      - A sum burst passes with a zero local term and sets ``STICKY`` bits 16
        and 17. An error burst is forwarded, updates no tap and sets bit 18.
-       It sets bit 20 only for a joined lane whose slot is clear.
+       It sets bit 20 only for a joined lane whose slot is clear or of another
+       lap.
    * - A change of ``first`` or ``last`` in mid-traffic
      - Takes effect at the next block 0 as the specification and plan,
        section Chain and roles, states. No burst is cut or mixed from two
@@ -1289,15 +1296,18 @@ results.
      - ERROR for a core register access that starts while the reset lasts.
    * - A core reset against the core side's answer to a waiting access
      - The core side answers a request a few core cycles after it arrives,
-       also in the three cycles before a reset takes hold, and the answer
-       and the reset reach hclk through separate synchronizers. An answer
-       that has been given is not withdrawn, and a reset that takes hold
-       before the answer ends the access with ERROR. An access to a core
-       register or TAP_CMD that is waiting when ``core_rst_n`` falls
-       therefore ends with OKAY or ERROR, and a read that ends with OKAY
-       returns the value from before the reset. Either way every core
-       register and tap holds its reset value once the reset has taken hold,
-       so such a write has no lasting effect.
+       also in the three cycles before a reset takes hold. The reset drops the
+       core side's armed flag one or more cycles after the answer, and hclk
+       sees the answer and the flag through synchronizers of the same kind.
+       hclk takes an answer only while it sees the flag set. An access to a
+       core register or TAP_CMD that is waiting when ``core_rst_n`` falls
+       therefore ends with OKAY when its answer reached hclk first, and
+       otherwise with ERROR once the reset reaches hclk. A read that ends
+       with OKAY returns its register's value from before the reset, never
+       another register's. Either way every core register and tap holds its
+       reset value once the reset has taken hold, so such a write has no
+       lasting effect. Under ``hresetn`` a waiting access ends the same way,
+       with OKAY and read data 0 in place of ERROR.
    * - Back-to-back bursts on ``sum_in`` or ``err_in``
      - Accepted and forwarded back to back. The synthesis limits for close
        bursts are in the specification and plan, section Synthesis.

@@ -211,7 +211,8 @@ Top level
        acknowledge handshake into core_clk.
    * - top_sched
      - Keeps the block number with its lap bit and starts each block in every
-       joined lane in one cycle.
+       joined lane in one cycle. It also keeps the block count that places
+       the lap windows of both stores.
    * - top_combine
      - Adder tree of the started lanes' outputs and the local-sum store with
        its valid flop per block.
@@ -451,8 +452,9 @@ the burst is dispatched, so no SRAM read lies on the error path. The dispatch
 drives one shared error bus (``err_valid``, ``err_sub``, ``err_i``,
 ``err_q``) to all lanes, and to each lane its own record on ``upd_rec`` with
 ``upd_valid``. ``upd_valid`` is low for a lane that is not joined, when
-adaptation is off, and when the lane's slot is not valid. The slot is checked
-at the first word of each burst, and a joined lane whose slot is clear while
+adaptation is off, and when the lane's slot is not valid or holds the records
+of another lap (section History store). The slot is checked at the first word
+of each burst, and a joined lane whose slot is clear or of another lap while
 adaptation is on sets the sticky bit "update skipped". The first error burst
 after a realignment is forwarded but not used for updates, because its head
 record was not prefetched. That alone does not set "update skipped".
@@ -655,6 +657,8 @@ cycle after the access.
      - 16.72 x 84.0
      - Records of one lane at word (update block / 8 mod 32) x 8 + subband / 2.
        The even subband's record is in bits 63:0 and the odd one's in 127:64.
+       Bit 63, which the record leaves at zero, holds the lap of the update
+       block.
    * - ``u_syn``
      - fakeram7_128x64
      - 16.72 x 21.6
@@ -685,17 +689,18 @@ burst passes, at core reset, and for every block once one frame (8,855
 cycles) has passed with no lane joined. A burst never reads a half-written
 block, and no block is used twice.
 
-The lap bit is checked against the expected lap of the burst. With s the 9-bit
-number of the last started local block and b the burst's block number, the
-expected 9-bit number B is the one with B mod 256 = b in the window from s - 254
-to s + 1 (modulo 512). The burst uses its slot only when the valid flop is set
+The lap bit is checked against the expected lap of the burst. The scheduler
+keeps a 9-bit block count w for both stores. While a lane is joined, w is the
+number of the last started block. While none is, w goes on from the last start
+at the block rate, one step for every 8,855/256 core cycles with the fraction
+carried, and the next start sets it again. With b the burst's block number, the
+expected 9-bit number B is the one with B mod 256 = b in the window from w - 254
+to w + 1 (modulo 512). The burst uses its slot only when the valid flop is set
 and the stored lap equals bit 8 of B. A burst up to 254 blocks (8.27 us) late
-is therefore paired, and one that comes before its local block was started
-finds an older lap.
-While no lane is joined, s stays at the last started block. A burst of the
-next frame that carries the number of a stored block that was never passed
-then pairs with its sums as a late burst, until the valid flops are cleared
-one frame after the last lane left.
+is therefore paired, one that comes before its local block was started finds
+an older lap, and one of a later frame never finds an earlier frame's sums.
+The oldest of the 256 stored blocks, w - 255, is not in the window, because
+its number stands for block w + 1.
 
 History store
 =============
@@ -719,6 +724,17 @@ the eighth is written. It is cleared again when the slot's error burst is
 dispatched, when the lane goes down and at core reset. A set that is being
 written when the lane goes down still sets its flop when complete, because its
 block was started before.
+
+The store writes bit 8 of the set's update block into bit 63 of each SRAM word,
+where the record has a zero, and clears that bit again on the way to the lane.
+An error burst of slot k expects the update block U with U mod 256 = 8k in the
+window from w - 247 to w + 8 (modulo 512), with w the block count of section
+Local-sum store. A lane uses the slot only when its valid flop is set and the
+lap in the prefetched head word equals bit 8 of U. The window's top is the
+next update block after w, so a burst that comes after the previous update
+block was started but before its own records are stored finds the set of a
+frame earlier and is skipped. A burst is paired until block U + 248 is
+started.
 
 Synthesis delay line
 ====================
@@ -946,7 +962,10 @@ Crossings
    * - Register handshake
      - hclk to core_clk and back
      - Request toggle with held address and data, acknowledge toggle with held
-       read data, each through ``ulc_sync``.
+       read data, and the core side's armed flag, each through ``ulc_sync``.
+       A reset of the core side drops armed a cycle before it clears the
+       acknowledge, and hclk takes an acknowledge only while it sees armed,
+       so a reset never passes for an answer.
    * - Core reset state
      - core_clk to hclk
      - The stretched core reset through a reset synchronizer on hclk, which

@@ -330,8 +330,8 @@ A lane uses its samples from the first frame mark after it comes up, and a
 frame mark always starts a sample. When the strobe pattern breaks (no strobe on
 transfer 0, or a strobe on transfer 2), the lane stops using samples and goes
 down, and it comes up again at the next frame mark. A frame mark at any other
-sample than sample 0 of the lane's count also takes it down, while a missing
-mark at sample 0 is tolerated. The lane up rule is in the specification and
+sample than sample 0 of the lane's count also takes it down, and it comes up at
+the next frame mark after that one. A missing mark at sample 0 is tolerated. The lane up rule is in the specification and
 plan, section Lane up state.
 
 
@@ -386,7 +386,8 @@ see the following:
 - Every err_in burst received in sync appears on ``err_out`` exactly five
   cycles later, unchanged.
 - A burst that a receiver cuts short is cut on the sender's side at the same
-  word, so the next node leaves sync too.
+  word, so the next node leaves sync too. The words of an error burst that come
+  before a cut update their subbands.
 - With ``first`` in effect, ``sum_out`` carries the node's own local sums, one
   burst per block, and the first of them is a flagged block 0.
 
@@ -480,8 +481,9 @@ wait state.
 - ID, SCRATCH and every unmapped offset are served on hclk with no wait state,
   also while the core is in reset. Unmapped offsets read 0 and ignore writes.
 - A core register access holds ``ahb_hreadyout`` low until the core side has
-  answered, for at most 4 wait states. TAP_CMD waits longer, as section Tap
-  access gives.
+  answered, for at most 4 wait states. TAP_CMD holds it for at most 7 wait
+  states beyond the time that section Tap access gives for the access, and 8
+  with both bits set.
 - A write to a read-only register and unused bits of any register are ignored.
   Unused bits read 0, and TAP_CMD reads 0.
 - An ERROR response takes two cycles with ``ahb_hresp`` high in both and
@@ -1144,7 +1146,11 @@ of the mark. For a width between two rows, use the row of the shorter width.
    * - 20 ns or more
      - 3
 
-After a long reset a mark on the first or second edge is missed.
+After a long reset a mark on the first or second edge is missed. The table holds
+for a lane that is not joined. A lane that is joined when the reset starts
+takes a mark only from 29 ns after ``rxN_rst_n`` falls, because it clears its
+delay line after the pass of its last started block, which takes up to 43 core
+cycles, and a mark on the table's edges then joins it one frame later.
 
 A reset of one domain never changes what the ports of another domain accept,
 except through the rules above.
@@ -1215,9 +1221,11 @@ results.
      - The top starts a tap access only when no error word has been captured
        at ``err_in`` in the previous 11 cycles. Error words captured later are
        applied after the access, so the order is that of arrival at the core
-       side. The register crossing takes a few cycles, so when the write and
-       the update come close together the final tap is either the written
-       value or ``sat18(written + d)`` with d from the update.
+       side. When the first error word comes between 8 and 10 core cycles
+       after the address phase of the TAP_CMD write, the order is free, and
+       the final tap is either the written value or ``sat18(written + d)``
+       with d from the update. Earlier the update goes first, later the
+       write.
    * - AHB tap read against an update
      - The read returns the tap after every update whose error word came
        before the access was started, and none after. Near an update, either.
@@ -1276,7 +1284,10 @@ results.
        once. A later start is an accepted overflow: from 43 cycles at the
        worst phase of ``rx_clk`` and from 44 at every phase the buffer
        overflows, and the lane goes down with the same bits and joins at the
-       block 0 after its next mark. A bit that
+       block 0 after its next mark. The overflow comes while the backlog is
+       largest, in the freeze of the pass of block 1 or 2, so the lane may
+       still be started for blocks 1 and 2, which it holds complete, and it
+       leaves before block 3. A bit that
        takes effect 150 ns or more after the lane's mark always finds the
        lane down and sets no STICKY bit. ``STATUS`` bit 21 follows each of
        these cases as section STATUS gives, with a short pulse after a start

@@ -490,7 +490,8 @@ The synthesis starts a new run, in which the terms of earlier blocks are zero:
   stream that stayed in sync, which covers every resync and realignment of the
   sum_in receiver while ``first`` is not in effect
 - at a burst whose block does not follow the last block kept
-- when more than 256 cycles pass between two bursts
+- when more than 256 cycles pass between the last word of one burst and the
+  first word of the next, so first words 273 or more cycles apart
 
 With ``first`` in effect a realignment of the sum_in receiver does not touch
 sum_out, so it does not restart the synthesis.
@@ -621,15 +622,18 @@ sample 8n+7 at the pins of the latest up lane:
 
 - The sixteenth local sum of block n is stored no later than
   LANE_SUB_LATENCY + 56 core cycles after it.
-- The records of update block n are stored and their slot valid no later than
-  LANE_SUB_LATENCY + 96 core cycles after it.
+- The records of update block n are stored and their slot valid no earlier than
+  60 and no later than LANE_SUB_LATENCY + 96 core cycles after it.
 
 LANE_SUB_LATENCY is given in section Lane pass. The first bound covers the
 capture and pointer synchronization (6 cycles), the wait for the slowest lane
 and the start (4), the 16 subband words, the adder tree (4), the write buffer
 (4) and the valid flop, with about 20 cycles to spare. The second adds record
 formation and the 32-word transfer, which the lane ends within the bound that
-the interface specification gives in section Outputs and records.
+the interface specification gives in section Outputs and records. The earliest
+store follows from the shortest capture and start (3 cycles), the first record
+word 24 cycles after the start, 32 words back to back and the eighth SRAM write
+with its valid flop (2).
 
 
 ********

@@ -29,6 +29,13 @@ module tb_error_source (
   int zero_until = NEVER;
   int zero_subband = -1;
 
+  // Bursts sent ahead of their records: from update block early_next to early_until, each burst is due
+  // early_offsets cycles after the last sample of its block at the latest lane, the offsets taken in turn.
+  int early_next = NEVER;
+  int early_until = NEVER;
+  int early_offsets [$];
+  int early_bursts = 0;
+
   // a single flagged word driven in the next free cycle, or a whole burst without the flag
   bit inject_pending = 0;
   bit inject_burst = 0;
@@ -59,10 +66,7 @@ module tb_error_source (
     real word_time [SUBBANDS];
     bit [LANES-1:0] apply = '0;
     bit [SUBBANDS-1:0] zeroed = '0;
-    real stored = sample_end(LANES - 1, 8 * update_block + 7);
-    if ($realtime < stored + RECORD_BOUND * core_period || $realtime > stored + 8850 * core_period)
-      fail($sformatf("bench scenario: error of block %0d sent %0.0f cycles after its samples, outside the record window",
-                     update_block, ($realtime - stored) / core_period));
+    real last_sample = sample_end(LANES - 1, 8 * update_block + 7);
     for (int subband = 0; subband < SUBBANDS; subband++) begin
       word_time[subband] = $realtime + subband * core_period;
       zeroed[subband] = zeroed_word(update_block, subband) || update_block == drop_update;
@@ -75,6 +79,25 @@ module tb_error_source (
     end
     if (apply != 0 && zeroed != '1)
       taps_update(update_block, word_time, apply, zeroed);
+
+    // A burst ahead of its records must leave every tap alone. The first one is named when a tap fails later.
+    if (adapt_enabled && joined_mask(update_block) != 0
+        && $realtime < sample_end(0, 8 * update_block + 7) + RECORD_EARLIEST * core_period) begin
+      if (early_skip_at < 0.0) begin
+        early_skip_at = $realtime;
+        early_skip_text = $sformatf("the error burst of update block %0d came %0.0f cycles after the last sample of its block, before its records were stored, and must change no tap",
+                                    update_block, ($realtime - last_sample) / core_period);
+      end
+      early_bursts++;
+      if (early_bursts == 1 || early_bursts % 8 == 0)
+        note($sformatf("error burst of block %0d, %0.0f cycles after its last sample: ahead of its records, %0d such bursts",
+                       update_block, ($realtime - last_sample) / core_period, early_bursts));
+    end
+  endfunction
+
+  function automatic real early_due(int update_block);
+    return sample_end(LANES - 1, 8 * update_block + 7)
+         + early_offsets[(update_block / UPDATE_EVERY) % early_offsets.size()] * core_period;
   endfunction
 
   always @(posedge core_clk) begin
@@ -109,6 +132,12 @@ module tb_error_source (
         else
           in_sync = 0;
       end
+    end
+
+    // bursts ahead of their records, each at its own time
+    if (early_next < early_until && $realtime >= early_due(early_next)) begin
+      waiting.push_back(early_next);
+      early_next += UPDATE_EVERY;
     end
 
     // start the next burst

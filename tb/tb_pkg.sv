@@ -38,6 +38,18 @@ package tb_pkg;
   // spec bounds in core cycles, counted from the last transfer of a block's last sample
   localparam int STORE_BOUND = ulc_pkg::LANE_SUB_LATENCY + 56;
   localparam int RECORD_BOUND = ulc_pkg::LANE_SUB_LATENCY + 96;
+
+  // Records are never stored sooner than this after the last sample at the earliest lane: the start takes the
+  // scheduler's 7 cycles, and the lane sends its 32 record words from 24 cycles after the start.
+  localparam int RECORD_EARLIEST = 56;
+
+  // block count of the lap windows: it steps every FRAME_CYCLES / 256 core cycles while no lane is joined
+  localparam int FRAME_CYCLES = 8855;
+  localparam int SCHEDULER_CYCLES = 7;
+  localparam int SUM_WINDOW_LATE = 254;
+  localparam int SUM_WINDOW_EARLY = 1;
+  localparam int ERROR_WINDOW_LATE = 247;
+  localparam int ERROR_WINDOW_EARLY = 8;
   localparam int TAP_BOUND = 12;
   localparam int CHAIN_LATENCY = 5;
   localparam int SYN_BOUND = 128;

@@ -12,6 +12,16 @@ package tb_reference_pkg;
   } member_t;
 
   localparam int NEVER = 32'h3fff_ffff;
+
+  // what a sum burst takes: its own block's local sums, a zero local term, or either near a window's edge
+  typedef enum int {
+    PAIR_OWN = 0,
+    PAIR_ZERO = 1,
+    PAIR_EITHER = 2
+  } pairing_t;
+
+  // a block is started within this time of its last sample at the latest lane
+  localparam real START_NS = 30.0;
   localparam int MAX_SPANS = 48;
   localparam int MAX_EVENTS = 640;
   localparam int LOG_SIZE = 1024;
@@ -49,6 +59,7 @@ package tb_reference_pkg;
   bit up_zero_local [LOG_SIZE];
   int up_pair_block [LOG_SIZE];
   bit up_pair_either [LOG_SIZE];
+  int up_stale_block [LOG_SIZE];
   longint up_cycle [LOG_SIZE];
   real up_time [LOG_SIZE];
   bit err_valid [LOG_SIZE];
@@ -61,6 +72,13 @@ package tb_reference_pkg;
   // the receivers ignore words driven in [core_off_from, core_on_from)
   real core_off_from = 1.0e18;
   real core_on_from = 1.0e18;
+
+  // last core reset, which clears every stored local sum and record
+  real core_reset_at = -1.0;
+
+  // the first error burst that came before its records were stored, for failure messages
+  real early_skip_at = -1.0;
+  string early_skip_text = "";
 
   // words driven in these windows may be cut by a core reset
   real sum_cut_from = 1.0e18;
@@ -155,6 +173,60 @@ package tb_reference_pkg;
     return mask;
   endfunction
 
+  // A block is started when some lane is, or may be, joined for it.
+  function automatic bit block_started(int block);
+    for (int lane = 0; lane < LANES; lane++)
+      if (membership(lane, block) != MEMBER_OUT)
+        return 1;
+    return 0;
+  endfunction
+
+  // Block count w of the lap windows at time at, as a range of absolute blocks. While a lane is joined w is the last
+  // started block, and while none is it goes on from the last start, one block every FRAME_CYCLES / 256 cycles. A
+  // start comes from SCHEDULER_CYCLES after the block's last sample at the earliest lane to START_NS after it at the
+  // latest lane. The search goes down to floor_block and returns 0 when no start from there on has come by at.
+  function automatic bit window_range(real at, int floor_block, output int low, output int high);
+    real step = FRAME_CYCLES * core_period / FRAME_BLOCKS;
+    low = -1;
+    high = -1;
+    for (int block = block_done(at); block >= floor_block && block >= 0; block--) begin
+      real earliest = sample_end(0, 8 * block + 7) + SCHEDULER_CYCLES * core_period;
+      real latest = sample_end(LANES - 1, 8 * block + 7) + START_NS;
+      if (!block_started(block) || at < earliest)
+        continue;
+      high = block + int'($floor((at - earliest) / step));
+      low = (at < latest) ? block - 1 : block + int'($floor((at - latest) / step));
+      return 1;
+    end
+    return 0;
+  endfunction
+
+  // What a sum burst of block takes when its first word reaches the node at first_word. The burst expects the block
+  // in the window from w - 254 to w + 1, so its own sums are taken up to 254 blocks late, whether lanes are joined
+  // or not, and never after a core reset. A block that no lane was started for has no sums to take.
+  function automatic pairing_t sum_pairing(int block, real first_word);
+    int low;
+    int high;
+    if (block < 0 || !block_started(block))
+      return PAIR_ZERO;
+    if (core_reset_at > sample_end(0, 8 * block + 7) && core_reset_at < first_word)
+      return PAIR_ZERO;
+    if (!window_range(first_word, block, low, high))
+      fail($sformatf("bench scenario: sum burst of block %0d reaches the node before its block is started", block));
+    if (block >= high - SUM_WINDOW_LATE)
+      return PAIR_OWN;
+    if (block < low - SUM_WINDOW_LATE)
+      return PAIR_ZERO;
+    return PAIR_EITHER;
+  endfunction
+
+  // The block of the frame before, when some lane was started for it; its sums may still be stored.
+  function automatic int stale_block_of(int block);
+    if (block < FRAME_BLOCKS || !block_started(block - FRAME_BLOCKS))
+      return -1;
+    return block - FRAME_BLOCKS;
+  endfunction
+
   function automatic int join_frame_of(int lane, int block);
     int index = span_of(lane, block);
     return (index < 0) ? 0 : span_join_frame[lane][index];
@@ -235,15 +307,39 @@ package tb_reference_pkg;
     return index_tap ? tap_state[event_count - 1][lane][subband].w1 : tap_state[event_count - 1][lane][subband].w0;
   endfunction
 
-  // Whether lane's records of update_block are still valid for a burst dispatched from first_word on.
+  // Whether lane's records of update_block are used by a burst dispatched from first_word on. The burst expects the
+  // update block in the window from w - 247 to w + 8, and a lane uses its slot only when the slot holds the records
+  // of that block. A burst that comes before the records are stored is therefore skipped, and so is one that comes
+  // after block update_block + 248 is started. Either outcome in between is left out of the runs, since the taps
+  // would then depend on cycle timing for good.
   function automatic bit record_valid(int lane, int update_block, real first_word, real last_word);
     int index = span_of(lane, update_block);
     member_t member = membership(lane, update_block);
     real stored = sample_end(LANES - 1, 8 * update_block + 7) + RECORD_BOUND * core_period;
+    real earliest = sample_end(0, 8 * update_block + 7) + RECORD_EARLIEST * core_period;
+    int low;
+    int high;
     if (member == MEMBER_EITHER)
       fail($sformatf("bench scenario: lane %0d left while update block %0d was started", lane, update_block));
     if (member == MEMBER_OUT || index < 0)
       return 0;
+
+    // the update block that the burst expects
+    if (!window_range(first_word, update_block - UPDATE_EVERY, low, high) || update_block > low + ERROR_WINDOW_EARLY)
+      fail($sformatf("bench scenario: error of block %0d sent before update block %0d is surely started", update_block,
+                     update_block - UPDATE_EVERY));
+    if (update_block < low - ERROR_WINDOW_LATE)
+      return 0;
+    if (update_block < high - ERROR_WINDOW_LATE)
+      fail($sformatf("bench scenario: error of block %0d sent while block %0d may be started", update_block,
+                     update_block + FRAME_BLOCKS - UPDATE_EVERY));
+
+    // records stored before the burst
+    if (first_word < earliest)
+      return 0;
+    if (first_word < stored)
+      fail($sformatf("bench scenario: error of block %0d sent %0.0f cycles after its samples, while its records may not be stored",
+                     update_block, (first_word - sample_end(LANES - 1, 8 * update_block + 7)) / core_period));
     if (span_leave_time[lane][index] < stored + 20 * core_period)
       fail($sformatf("bench scenario: lane %0d left while records of block %0d were stored", lane, update_block));
     if (span_leave_time[lane][index] < first_word - 20 * core_period)
@@ -252,6 +348,13 @@ package tb_reference_pkg;
       return 1;
     fail($sformatf("bench scenario: lane %0d left while the error of block %0d was dispatched", lane, update_block));
     return 0;
+  endfunction
+
+  // A note for failures of the taps after an error burst that the node had to skip.
+  function automatic string early_skip_hint(real at);
+    if (early_skip_at < 0.0 || early_skip_at > at)
+      return "";
+    return {"; ", early_skip_text};
   endfunction
 
   // ---------------------------------------------------------------- receivers
@@ -336,6 +439,7 @@ package tb_reference_pkg;
       up_forward[slot] = 0;
       up_pair_block[slot] = -1;
       up_pair_either[slot] = 0;
+      up_stale_block[slot] = -1;
       up_time[slot] = -1.0;
       err_valid[slot] = 0;
       err_cycle[slot] = -1;
@@ -352,6 +456,9 @@ package tb_reference_pkg;
     lanes_enabled = 8'hff;
     core_off_from = 1.0e18;
     core_on_from = 1.0e18;
+    core_reset_at = -1.0;
+    early_skip_at = -1.0;
+    early_skip_text = "";
     sum_cut_from = 1.0e18;
     err_cut_from = 1.0e18;
     sum_cut_until = 1.0e18;
@@ -418,9 +525,10 @@ package tb_reference_pkg;
   // overlap an event accepts the state before or after it. Blocks outside those windows accept only one
   // state, each subband keeps the latest tap state it has shown, and a lane seen out stays out.
   // A block whose sums were stored long before its burst (stored_at) is judged by the tap state of its own pass
-  // and leaves the latest shown state alone.
+  // and leaves the latest shown state alone. A zero local term that fails is compared with the sums of stale_block,
+  // a block of the frame before, to tell a burst that took them.
   function automatic void check_sum(int block, int subband, cpx_t observed, bit forwarded, cpx_t up, bit zero_local,
-                                    real observed_at, string where, real stored_at = -1.0);
+                                    real observed_at, string where, real stored_at = -1.0, int stale_block = -1);
     int base_mask = 0;
     int low_event;
     int high_event;
@@ -432,10 +540,16 @@ package tb_reference_pkg;
     bit have_first = 0;
 
     if (zero_local) begin
+      string stale_text = "";
       expected = up;
-      if (observed != expected)
-        fail($sformatf("%s block %0d subband %0d: expected %s (upstream word, zero local term), got %s",
-                       where, block, subband, cpx_text(expected), cpx_text(observed)));
+      if (observed == expected)
+        return;
+      for (int index = 0; index < event_count && stale_block >= 0 && stale_text == ""; index++)
+        if (observed == chain_add(up, local_sum(stale_block, subband, index, joined_mask(stale_block))))
+          stale_text = $sformatf(", which is the upstream word plus the local sum of block %0d: a burst of a later frame took the sums stored a frame before",
+                                 stale_block);
+      fail($sformatf("%s block %0d subband %0d: expected %s (upstream word, zero local term), got %s%s",
+                     where, block, subband, cpx_text(expected), cpx_text(observed), stale_text));
       return;
     end
 
@@ -491,9 +605,9 @@ package tb_reference_pkg;
       string lanes_text = "";
       foreach (search_lanes[position])
         lanes_text = {lanes_text, $sformatf(" %0d", search_lanes[position])};
-      fail($sformatf("%s block %0d subband %0d: expected %s, got %s (lanes in %b, lanes that may have left:%s, tap events %0d to %0d)",
+      fail($sformatf("%s block %0d subband %0d: expected %s, got %s (lanes in %b, lanes that may have left:%s, tap events %0d to %0d)%s",
                      where, block, subband, cpx_text(first_expected), cpx_text(observed), base_mask[7:0], lanes_text,
-                     low_event, high_event));
+                     low_event, high_event, early_skip_hint(observed_at)));
     end
     search_allowed &= matched;
     if (stored_at < 0.0)

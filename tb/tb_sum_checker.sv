@@ -117,7 +117,7 @@ module tb_sum_checker (
             fail($sformatf("sum_out frame flag %0b for block %0d subband %0d", sum_out_frame, up_block[slot], up_subband[slot]));
           if (up_pair_block[slot] < 0 || up_zero_local[slot])
             check_sum(up_block[slot], up_subband[slot], observed, 1, chain_word(up_data[slot]), up_zero_local[slot],
-                      $realtime, "sum_out");
+                      $realtime, "sum_out", -1.0, up_stale_block[slot]);
           else if (up_pair_either[slot] && observed == chain_word(up_data[slot])) begin
             if (up_subband[slot] == 0)
               note($sformatf("sum burst of block %0d passed with a zero local term", up_block[slot]));

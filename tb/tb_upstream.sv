@@ -31,17 +31,17 @@ module tb_upstream (
   int next_cut_block = NEVER;
   int next_cut_word = 0;
 
-  // The local sums of blocks pair_from to pair_until - 1 were stored and never passed. A burst that
-  // carries one of these numbers a frame later lies in the lap window, so it pairs with them as a late burst
-  // until their valid flops clear, a frame after the last lane left (pair_clear_at). Within pair_margin_ns
-  // of that time either outcome is accepted.
-  int pair_from = NEVER;
-  int pair_until = NEVER;
-  real pair_clear_at = 1.0e18;
-  real pair_margin_ns = 0.0;
+  // blocks before spread_until are sent up to spread_cycles later still, a different delay for each block
+  int spread_cycles = 0;
+  int spread_until = NEVER;
+
+  // What the node takes for the burst in flight, from the lap window at its first word. A burst that must pass
+  // with a zero local term while a block of its number was started in the frame before counts as stale.
   int burst_pair = -1;
   bit burst_pair_either = 0;
-  int paired_bursts = 0;
+  bit burst_zero = 0;
+  int burst_stale = -1;
+  int stale_bursts = 0;
 
   // Send the cut block again at once instead of falling silent. The cut burst has used the block's local
   // sums, so the repeat passes with a zero local term and carries them in its own data.
@@ -61,7 +61,8 @@ module tb_upstream (
 
   function automatic real send_time(int block);
     return sample_end(LANES - 1, 8 * block + 7) + (STORE_BOUND + 4) * core_period + late_ns
-         + (block >= late_from ? late_step_ns : 0.0);
+         + (block >= late_from ? late_step_ns : 0.0)
+         + (block < spread_until ? ((block * 37) % (spread_cycles + 1)) * core_period : 0.0);
   endfunction
 
   // Skip silent blocks; after silence the node restarts with a flagged block 0.
@@ -70,19 +71,21 @@ module tb_upstream (
       next_block++;
   endfunction
 
-  // Pair a burst of a later frame with the unpassed sums of the same block number, if they are still valid.
+  // Decide from the lap window whether the burst of block takes its own local sums.
   function automatic void pair_decide(int block);
-    int paired = block - FRAME_BLOCKS;
-    real first_word = $realtime + core_period;
-    burst_pair = -1;
-    burst_pair_either = 0;
-    if (paired < pair_from || paired >= pair_until || first_word >= pair_clear_at + pair_margin_ns)
+    pairing_t pairing = sum_pairing(block, $realtime + core_period);
+    burst_pair = (pairing == PAIR_EITHER) ? block : -1;
+    burst_pair_either = pairing == PAIR_EITHER;
+    burst_zero = pairing == PAIR_ZERO;
+    burst_stale = stale_block_of(block);
+    if (pairing == PAIR_EITHER)
+      note($sformatf("sum burst of block %0d comes near the lap window's edge; it may take its local sums or not", block));
+    if (burst_stale < 0 || pairing == PAIR_OWN)
       return;
-    burst_pair = paired;
-    burst_pair_either = first_word >= pair_clear_at - pair_margin_ns;
-    paired_bursts++;
-    note($sformatf("sum burst of block %0d pairs with the unpassed local sums of block %0d%s", block, paired,
-                   burst_pair_either ? ", or passes with a zero local term" : ""));
+    stale_bursts++;
+    if (stale_bursts == 1 || stale_bursts % 16 == 0)
+      note($sformatf("sum burst of block %0d must not take the sums of block %0d, stored in the frame before; %0d such bursts",
+                     block, burst_stale, stale_bursts));
   endfunction
 
   initial begin
@@ -173,9 +176,10 @@ module tb_upstream (
     up_block[slot] = block;
     up_subband[slot] = subband;
     up_forward[slot] = taken && block >= forward_from;
-    up_zero_local[slot] = sum_receiver.realigned || (block >= 0 && block == repeat_block);
+    up_zero_local[slot] = sum_receiver.realigned || (block >= 0 && (block == repeat_block || burst_zero));
     up_pair_block[slot] = (block >= 0) ? burst_pair : -1;
     up_pair_either[slot] = burst_pair_either;
+    up_stale_block[slot] = (block >= 0) ? burst_stale : -1;
     up_cycle[slot] = drive_cycle;
     up_time[slot] = $realtime;
 

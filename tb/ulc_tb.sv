@@ -237,8 +237,9 @@ module ulc_tb;
     return {16'h0, lanes, 4'(step), 1'b0, adapt, last, first};
   endfunction
 
-  task automatic write_ctrl(input bit first, input bit last, input bit adapt, input logic [7:0] lanes = 8'hff);
-    u_ahb.write_ok(ulc_pkg::REG_CTRL, ctrl_value(first, last, adapt, STEP, lanes));
+  task automatic write_ctrl(input bit first, input bit last, input bit adapt, input logic [7:0] lanes = 8'hff,
+                            input int step = STEP);
+    u_ahb.write_ok(ulc_pkg::REG_CTRL, ctrl_value(first, last, adapt, step, lanes));
     adapt_enabled = adapt;
     lanes_enabled = lanes;
   endtask
@@ -326,7 +327,7 @@ module ulc_tb;
   int late_lane = -1;
 
   task automatic bring_up(input bit first, input bit last, input bit adapt, input real stagger_ns, input int delay_blocks,
-                          input logic [7:0] lanes = 8'hff);
+                          input logic [7:0] lanes = 8'hff, input int step = STEP);
     bit lanes_set = 0;
     core_rst_n = 1'b0;
     hresetn = 1'b0;
@@ -382,8 +383,8 @@ module ulc_tb;
 
     // role and adaptation once the lanes are enabled
     wait (lanes_set);
-    write_ctrl(first, last, adapt, lanes);
-    u_ahb.expect_read(ulc_pkg::REG_CTRL, ctrl_value(first, last, adapt, STEP, lanes));
+    write_ctrl(first, last, adapt, lanes, step);
+    u_ahb.expect_read(ulc_pkg::REG_CTRL, ctrl_value(first, last, adapt, step, lanes));
 
     // neighbours and checkers
     u_upstream.forward_from = first ? NEVER : 0;
@@ -392,7 +393,8 @@ module ulc_tb;
     u_errors.delay_blocks = delay_blocks;
     u_errors.enabled = 1;
     u_syn.active = last;
-    note($sformatf("up: first %0b, last %0b, adaptation %0b, error delay %0d blocks", first, last, adapt, delay_blocks));
+    note($sformatf("up: first %0b, last %0b, adaptation %0b, step %0d, %s", first, last, adapt, step,
+                   delay_blocks == NEVER ? "no error after the sums" : $sformatf("error delay %0d blocks", delay_blocks)));
   endtask
 
   // Assert the core reset now: every lane leaves, taps and CTRL return to reset, words in flight may be cut.
@@ -407,6 +409,7 @@ module ulc_tb;
     for (int lane = 0; lane < LANES; lane++)
       lane_leave(lane, asserted);
     taps_reset("core reset", asserted);
+    core_reset_at = asserted;
     adapt_enabled = 0;
   endfunction
 
@@ -1066,8 +1069,8 @@ module ulc_tb;
     value_read.i = int'(real_part);
     value_read.q = int'(imag_part);
     if (!tap_read_matches(lane, subband, index_tap, value_read, started, u_ahb.ended_at))
-      fail($sformatf("tap read of lane %0d subband %0d w%0d: %s, expected %s", lane, subband, index_tap,
-                     cpx_text(value_read), cpx_text(tap_now(lane, subband, index_tap))));
+      fail($sformatf("tap read of lane %0d subband %0d w%0d: %s, expected %s%s", lane, subband, index_tap,
+                     cpx_text(value_read), cpx_text(tap_now(lane, subband, index_tap)), early_skip_hint(started)));
   endtask
 
   // Lane enables from the core reset on, over three frame marks.
@@ -1236,10 +1239,10 @@ module ulc_tb;
   endtask
 
   // Upstream node 100 ns late that cuts a burst and stays silent to the next frame, while every lane goes down.
-  // It returns less than a frame after the last lane left, so the bursts of the blocks whose sums were stored
-  // and never passed pair with those sums as late bursts until their valid flops clear. A second cut leaves it
-  // silent to the frame after, and from there every burst passes with a zero local term, also those whose
-  // slots hold unpassed sums of the same lap from two frames before.
+  // It returns less than a frame after the last lane left. The block count has gone on at the block rate, so
+  // every burst of the new frame passes with a zero local term, also those whose numbers hold sums of the frame
+  // before that were stored and never passed. A second cut leaves it silent to the frame after, and from there
+  // every burst passes with a zero local term too.
   task automatic run_upstream();
     real stopped;
     u_upstream.late_ns = 100.0;
@@ -1260,19 +1263,16 @@ module ulc_tb;
       rx_stop_until[lane] = 1.0e18;
       lane_leave(lane, stopped);
     end
-    u_upstream.pair_from = 21;
-    u_upstream.pair_until = block_done(stopped) - 1;
-    u_upstream.pair_clear_at = stopped + 8855 * core_period;
-    u_upstream.pair_margin_ns = 2.5 * 8 * SAMPLE_PERIOD;
     note($sformatf("all converter clocks stopped; upstream silent until block 256, sums of blocks 21 to %0d unpassed",
                    block_done(stopped) - 2));
 
     // back within the frame, then cut again
     wait_block(FRAME_BLOCKS + 58);
     expect_status(32'h100, 32'h1ff, "sum_in in sync again within a frame of the lanes leaving, every lane down");
-    if (u_upstream.paired_bursts < 10)
-      fail($sformatf("only %0d bursts were due to pair with unpassed sums", u_upstream.paired_bursts));
-    note($sformatf("%0d bursts checked against unpassed sums of the previous frame", u_upstream.paired_bursts));
+    if (u_upstream.stale_bursts < 20)
+      fail($sformatf("only %0d bursts met sums stored in the frame before", u_upstream.stale_bursts));
+    note($sformatf("%0d bursts passed with a zero local term over sums stored in the frame before",
+                   u_upstream.stale_bursts));
     wait_block(FRAME_BLOCKS + 100);
     u_ahb.write_ok(ulc_pkg::REG_STICKY, 32'h0004_0000);
     note("err_in framing bit cleared; upstream silent again until block 512");
@@ -1458,6 +1458,251 @@ module ulc_tb;
       fail("bench scenario: no STATUS read fell in the window of a join, a leave or a lane_en change");
   endtask
 
+  // ---------------------------------------------------------------- reads cut by a reset
+
+  localparam logic [31:0] TAP_WI_MARK = 32'h0000_1234;
+  localparam logic [31:0] TAP_WQ_MARK = 32'h0002_5678;
+
+  // Core register accesses since the last reset, TAP_WI the last one read: three end on a TAP_WQ write, two on the
+  // TAP_WI read.
+  task automatic core_accesses(input int count);
+    u_ahb.write_ok(ulc_pkg::REG_TAP_WI, TAP_WI_MARK);
+    u_ahb.expect_read(ulc_pkg::REG_TAP_WI, TAP_WI_MARK);
+    if (count == 3)
+      u_ahb.write_ok(ulc_pkg::REG_TAP_WQ, TAP_WQ_MARK);
+  endtask
+
+  function automatic string read_source(logic [31:0] value);
+    if (value == TAP_WI_MARK)
+      return ", the value of TAP_WI";
+    if (value == TAP_WQ_MARK)
+      return ", the value of TAP_WQ";
+    return "";
+  endfunction
+
+  // Read CTRL with hresetn falling offset hclk cycles and phase_ns after the edge that takes the address, low for
+  // width rising edges. A read still waiting when the reset takes hold ends with OKAY and 0, and one served on the
+  // first three edges returns CTRL. Tells whether the read was waiting at the fall and whether it returned 0.
+  task automatic read_cut_by_bus_reset(input int count, input int offset, input int width, input real phase_ns,
+                                       output bit waiting, output bit zero);
+    core_accesses(count);
+    fork
+      u_ahb.access(0, ulc_pkg::REG_CTRL, '0);
+      begin
+        repeat (2)
+          @(posedge hclk);
+        #(offset * HCLK_PERIOD + phase_ns);
+        waiting = u_ahb.busy;
+        hresetn = 1'b0;
+        repeat (width)
+          @(posedge hclk);
+        hresetn <= #(DRIVE_DELAY) 1'b1;
+      end
+    join
+    if (u_ahb.error)
+      fail($sformatf("a CTRL read with hresetn falling %0d cycles after its address phase got ERROR", offset));
+    if (u_ahb.read_data != CTRL_RESET && u_ahb.read_data != 32'h0)
+      fail($sformatf("a CTRL read cut by hresetn (falling %0d cycles after its address phase, low for %0d edges, after %0d core register accesses) ended with OKAY and 0x%08h%s; it must return CTRL's 0x%08h or 0",
+                     offset, width, count, u_ahb.read_data, read_source(u_ahb.read_data), CTRL_RESET));
+    zero = u_ahb.read_data == 32'h0;
+
+    // the first three edges after the release are ignored
+    repeat (4)
+      @(posedge hclk);
+  endtask
+
+  // Read CTRL with core_rst_n falling offset core cycles and phase_ns after the hclk edge that takes the address,
+  // held until the read ends. The read ends with ERROR, or with OKAY and CTRL's value from before the reset.
+  task automatic read_cut_by_core_reset(input int count, input int offset, input real phase_ns, output bit waiting,
+                                        output bit refused);
+    core_accesses(count);
+    fork
+      u_ahb.access(0, ulc_pkg::REG_CTRL, '0);
+      begin
+        repeat (2)
+          @(posedge hclk);
+        #(offset * core_period + phase_ns);
+        waiting = u_ahb.busy;
+        core_rst_n = 1'b0;
+        core_reset_assert();
+        wait (!u_ahb.busy);
+        #(3 * core_period);
+        @(posedge core_clk);
+        #(0.5 * core_period);
+        core_reset_release(8'h00);
+      end
+    join
+    if (!u_ahb.error && u_ahb.read_data != CTRL_RESET)
+      fail($sformatf("a CTRL read cut by core_rst_n (falling %0d core cycles after its address phase, after %0d core register accesses) ended with OKAY and 0x%08h%s; it must end with ERROR or return CTRL's 0x%08h",
+                     offset, count, u_ahb.read_data, read_source(u_ahb.read_data), CTRL_RESET));
+    refused = u_ahb.error;
+
+    // served again 40 ns after the release, with every core register at its reset value
+    wait_until(core_released + 45.0);
+    u_ahb.expect_read(ulc_pkg::REG_TAP_WI, 32'h0);
+  endtask
+
+  // CTRL reads cut by hresetn and by core_rst_n after an odd and an even number of core register accesses. No
+  // chain traffic is sent, and the converter clocks are stopped to keep the run short.
+  task automatic run_reset_read();
+    int counts [2] = '{3, 2};
+    bit waiting;
+    bit outcome;
+    int cut;
+    int zero;
+    int refused;
+    core_rst_n = 1'b0;
+    hresetn = 1'b0;
+    rx_rst_n = '0;
+    core_off_from = 0.0;
+    for (int lane = 0; lane < LANES; lane++)
+      rx_stop_from[lane] = 0.0;
+    #(15.0);
+    outputs_checked = 1;
+    @(posedge core_clk);
+    core_rst_n <= #(DRIVE_DELAY) 1'b1;
+    core_released = $realtime;
+    core_on_from = $realtime + 5 * core_period - 0.05;
+    @(posedge hclk);
+    hresetn <= #(DRIVE_DELAY) 1'b1;
+    wait_until(core_released + 45.0);
+    u_ahb.expect_read(ulc_pkg::REG_ID, ulc_pkg::ID_VALUE);
+    u_ahb.expect_read(ulc_pkg::REG_CTRL, CTRL_RESET);
+
+    // Drop hresetn 0 to 4 hclk cycles after the address phase, low for 2 to 4 edges. Five of the eight reads see
+    // the fall within 1 ns of the address phase, where the reset meets the core side's answer.
+    foreach (counts[index]) begin
+      cut = 0;
+      zero = 0;
+      for (int shot = 0; shot < 8; shot++) begin
+        int offset = (shot < 5) ? 0 : (shot == 7 ? 4 : shot - 4);
+        real phase_ns = (shot < 5) ? 0.2 * (shot + 1) : 0.5 + 1.2 * (shot - 5);
+        read_cut_by_bus_reset(counts[index], offset, 2 + (shot + index) % 3, phase_ns, waiting, outcome);
+        cut += waiting;
+        zero += outcome;
+      end
+      note($sformatf("CTRL reads after %0d core register accesses, hresetn 0 to 4 cycles after the address phase: %0d of 8 waiting at the fall, %0d read 0, %0d CTRL",
+                     counts[index], cut, zero, 8 - zero));
+    end
+
+    // Drop core_rst_n 0 to 4 core cycles after the address phase at two phases, and once 7 cycles after it, where
+    // the core side has answered before the reset takes hold.
+    foreach (counts[index]) begin
+      cut = 0;
+      refused = 0;
+      for (int shot = 0; shot < 8; shot++) begin
+        int offset = (shot < 6) ? shot / 2 : (shot == 6 ? 4 : 7);
+        read_cut_by_core_reset(counts[index], offset, (0.2 + 0.6 * (shot % 2)) * core_period, waiting, outcome);
+        cut += waiting;
+        refused += outcome;
+      end
+      note($sformatf("CTRL reads after %0d core register accesses, core_rst_n 0 to 7 cycles after the address phase: %0d of 8 waiting at the fall, %0d ERROR, %0d CTRL",
+                     counts[index], cut, refused, 8 - refused));
+    end
+    u_ahb.expect_read(ulc_pkg::REG_SCRATCH, 32'h0);
+  endtask
+
+  // ---------------------------------------------------------------- errors ahead of their records
+
+  // One-node chain, adaptation on at step 6, no error in frame 0. From block 256 every error burst comes after the
+  // update block before it was started and before its own records are stored, so each is skipped: the slot still
+  // holds the records of the frame before, of the other lap. Frame 2 gives the bursts of lap 0 against records of
+  // lap 1 up to block 568. No tap may change, which the own sums and tap reads show, and STICKY bit 20 is set. last
+  // is cleared in frame 0, so the synthesis is checked for frame 0 and stops at block 256, after the first early
+  // burst.
+  task automatic run_early_errors();
+    int lanes [4] = '{0, 3, 5, 7};
+    cpx_t value_read;
+    u_syn.skip_at = 8 * ONENODE_OWN_BLOCKS;
+    bring_up(1, 1, 1, 0.0, NEVER, 8'hff, 6);
+    u_errors.early_offsets = '{10, -220, 40, -120, 25, -60, 45, -180};
+    u_errors.early_next = FRAME_BLOCKS;
+    u_errors.early_until = 2 * FRAME_BLOCKS + 64;
+
+    wait_block(200);
+    write_ctrl(1, 0, 1, 8'hff, 6);
+    note("last cleared; the synthesis stops at block 256");
+    wait_block(FRAME_BLOCKS - 4);
+    expect_status(32'h0000_0dff, 32'h0000_0fff, "one-node chain, every lane up, sum_in in sync, err_in waiting for a flag");
+    expect_sticky(32'h0, STICKY_ALL, "no error burst in frame 0");
+
+    // the flagged burst of block 256, 10 cycles after its last sample
+    wait_block(FRAME_BLOCKS + 3);
+    expect_sticky(32'h0010_0000, STICKY_ALL, "the error burst of block 256 skipped, since it came before its records");
+    u_ahb.write_ok(ulc_pkg::REG_STICKY, 32'h0010_0000);
+    foreach (lanes[index]) begin
+      read_tap(lanes[index], 2 * index, 0, value_read);
+      read_tap(lanes[index], 2 * index + 1, 1, value_read);
+    end
+    note("taps at their reset values after the error burst of block 256");
+
+    // every later burst ahead of its records too, in frame 1 and at the start of frame 2
+    for (int frame = 1; frame < 3; frame++) begin
+      wait_block(frame == 1 ? 2 * FRAME_BLOCKS - 40 : 2 * FRAME_BLOCKS + 58);
+      foreach (lanes[index]) begin
+        read_tap(lanes[index], 4 * index + frame, 0, value_read);
+        read_tap(lanes[index], 4 * index + frame + 8, 1, value_read);
+      end
+      expect_sticky(32'h0010_0000, STICKY_ALL, "updates skipped and nothing else");
+      note($sformatf("frame %0d: %0d error bursts ahead of their records, taps at their reset values", frame,
+                     u_errors.early_bursts));
+    end
+    expect_status(32'h0000_07ff, 32'h0000_0fff, "first in effect, last not, every lane up, both receivers in sync");
+    if (u_errors.early_bursts != (FRAME_BLOCKS + 64) / UPDATE_EVERY || event_count != 1)
+      fail($sformatf("%0d early error bursts and %0d tap events", u_errors.early_bursts, event_count));
+    if (u_syn.skipped != 8 || u_syn.next_index != 8 * ONENODE_OWN_BLOCKS)
+      fail($sformatf("%0d syn_out samples of block 255 and %0d in all", u_syn.skipped, u_syn.next_index));
+  endtask
+
+  // ---------------------------------------------------------------- stale local sums with no lane joined
+
+  // Middle node whose lanes join at block 0. The upstream node sends blocks 0 to 23, 86 to 200 cycles after their
+  // last sample, and falls silent. lane_en is cleared at block 100, so every lane leaves with the sums of blocks
+  // 24 to 99 stored and never passed. The upstream node comes back on time with a flagged block 256. The block count
+  // has gone on at the block rate, so every burst of frame 1 passes with a zero local term and sets STICKY bit 16.
+  // No error burst comes after the lanes leave.
+  task automatic run_idle_lap();
+    localparam int PASSED = 24;
+    localparam int LEAVE = 100;
+    u_upstream.silent_from = PASSED;
+    u_upstream.silent_until = FRAME_BLOCKS;
+    u_upstream.spread_cycles = 114;
+    u_upstream.spread_until = PASSED;
+    u_upstream.late_from = FRAME_BLOCKS + PASSED;
+    u_upstream.late_step_ns = 110 * core_period;
+    bring_up(0, 0, 0, 0.0, 16);
+
+    // every lane leaves
+    wait_block(LEAVE, 0.5);
+    expect_status(32'h0020_01ff, 32'h0020_01ff, "every lane joined, sum_in in sync");
+    expect_sticky(32'h0, STICKY_ALL, "nothing before the lanes leave");
+    write_ctrl(0, 0, 0, 8'h00);
+    for (int lane = 0; lane < LANES; lane++)
+      lane_leave(lane, u_ahb.started_at);
+    u_errors.enabled = 0;
+    note($sformatf("lane_en cleared; blocks %0d to %0d hold sums that were never passed", PASSED, LEAVE - 1));
+
+    // Clear STICKY between the bursts of blocks 279 and 280, the first one whose number holds unpassed sums. The
+    // realigned burst of block 256 and those of blocks 257 to 279, whose sums were passed, set bit 16 before.
+    wait_until(u_upstream.send_time(FRAME_BLOCKS + PASSED - 1) + (SUBBANDS + 8) * core_period);
+    expect_sticky(32'h0003_0000, STICKY_ALL, "sum_in realigned at block 256, zero local terms since");
+    u_ahb.write_ok(ulc_pkg::REG_STICKY, 32'h0003_0000);
+    if (u_ahb.ended_at > u_upstream.send_time(FRAME_BLOCKS + PASSED))
+      fail("bench scenario: the STICKY clear ended after the burst of block 280 started");
+    wait_until(u_upstream.send_time(FRAME_BLOCKS + PASSED) + (SUBBANDS + 8) * core_period);
+    expect_sticky(32'h0001_0000, STICKY_ALL,
+                  $sformatf("the burst of block %0d must pass with a zero local term", FRAME_BLOCKS + PASSED));
+
+    // sixteen more bursts over unpassed sums
+    wait_block(FRAME_BLOCKS + PASSED + 22);
+    expect_status(32'h0000_0100, 32'h0020_01ff, "every lane down, sum_in in sync");
+    expect_sticky(32'h0001_0000, STICKY_ALL, "zero local terms only");
+    if (u_upstream.stale_bursts < PASSED + 16)
+      fail($sformatf("only %0d bursts met sums stored in frame 0", u_upstream.stale_bursts));
+    note($sformatf("%0d bursts of frame 1 passed with a zero local term over sums stored in frame 0",
+                   u_upstream.stale_bursts));
+  endtask
+
   // ---------------------------------------------------------------- main
 
   real limit_ns = 0.0;
@@ -1492,6 +1737,9 @@ module ulc_tb;
       "lane_enable": limit_ns = block_end(90);
       "lane_reset": limit_ns = block_end(2 * FRAME_BLOCKS + 50);
       "lanes_joined": limit_ns = block_end(2 * FRAME_BLOCKS + 60);
+      "reset_read": limit_ns = 10000.0;
+      "early_errors": limit_ns = block_end(2 * FRAME_BLOCKS + 100);
+      "idle_lap": limit_ns = block_end(FRAME_BLOCKS + 60);
       default: fail($sformatf("unknown test %s", name));
     endcase
 
@@ -1508,6 +1756,9 @@ module ulc_tb;
       "lane_enable": run_lane_enable();
       "lane_reset": run_lane_reset();
       "lanes_joined": run_lanes_joined();
+      "reset_read": run_reset_read();
+      "early_errors": run_early_errors();
+      "idle_lap": run_idle_lap();
       default: ;
     endcase
 
@@ -1516,7 +1767,7 @@ module ulc_tb;
                    status_either));
     note($sformatf("%0d forwarded and %0d own sums, %0d err_out words, %0d syn_out samples, %0d tap events checked",
                    u_sums.forwarded_words, u_sums.own_words, u_err_out.words, u_syn.checked, event_count));
-    if (u_sums.bursts < 32)
+    if (u_sums.bursts < 32 && name != "reset_read")
       fail($sformatf("only %0d sum_out bursts in the run", u_sums.bursts));
     if (name == "workload") begin
       $display("FIGURE sums_per_kcycle %0.2f", u_sums.rate());

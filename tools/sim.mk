@@ -6,6 +6,8 @@ SIM_RUNS := $(shell python3 -c "import json, re; \
 	args = json.load(open('design.json'))['bench']['plusargs']; \
 	names = [re.fullmatch(r'\+test=(\w+)', arg) for arg in args]; \
 	print(' '.join(name.group(1) if name else '!' + arg.replace(' ', '_') for name in names))")
+# The runs of release 1.6's repairs, an extra bench of the top beside design.json's twelve
+SIM_EXTRA_RUNS := reset_read early_errors idle_lap
 SIM_LANE_HOLDS := 28 29 34 36 40 42
 SIM_SEED ?= 1
 SIM_PERIOD ?= 0.941176
@@ -16,14 +18,15 @@ SIM_CELLS = $(wildcard tb/models/*_ASAP7_75t_*.sv)
 SIM_SOURCES = $(shell python3 -c "import json; d = json.load(open('design.json')); \
 	print(' '.join(d['files'] + '$(SIM_CELLS)'.split() + d['bench']['files']))")
 
-.PHONY: sim sim-verilator sim-lane sim-lane-never-start $(addprefix sim-lane-hold-,$(SIM_LANE_HOLDS)) $(addprefix sim-,$(SIM_RUNS)) $(addprefix sim-verilator-,$(SIM_RUNS)) sim-vectors-check
+.PHONY: sim sim-verilator sim-lane sim-lane-never-start $(addprefix sim-lane-hold-,$(SIM_LANE_HOLDS)) \
+	$(addprefix sim-,$(SIM_RUNS) $(SIM_EXTRA_RUNS)) $(addprefix sim-verilator-,$(SIM_RUNS) $(SIM_EXTRA_RUNS)) sim-vectors-check
 
 $(SIM_BUILD)/files.f: design.json $(wildcard rtl/*.sv tb/*.sv tb/models/*.sv)
 	@mkdir -p $(@D)
 	@printf '%s\n' $(SIM_SOURCES) > $@
 
 # One run in the simulator, four-state; the last line must be BENCH PASS
-$(addprefix sim-,$(SIM_RUNS)): sim-%: $(SIM_BUILD)/files.f
+$(addprefix sim-,$(SIM_RUNS) $(SIM_EXTRA_RUNS)): sim-%: $(SIM_BUILD)/files.f
 	@echo "sim: $* (poppy, seed $(SIM_SEED))"
 	@poppy sim -f $< --top ulc_tb --seed $(SIM_SEED) --threads $(SIM_THREADS) --timescale 1ns/1ps \
 		+test=$* +period_ns=$(SIM_PERIOD) > $(SIM_BUILD)/$*.log 2>&1 || \
@@ -32,7 +35,7 @@ $(addprefix sim-,$(SIM_RUNS)): sim-%: $(SIM_BUILD)/files.f
 	@tail -n 1 $(SIM_BUILD)/$*.log | grep -qx "BENCH PASS" || { echo "sim: $* did not end with BENCH PASS"; exit 1; }
 	@echo "sim: $* passed"
 
-sim: $(addprefix sim-,$(SIM_RUNS)) sim-lane
+sim: $(addprefix sim-,$(SIM_RUNS) $(SIM_EXTRA_RUNS)) sim-lane
 
 # Lane testbench: one block start held 28 to 42 cycles beyond the scheduler's 7, and a lane never started
 SIM_LANE_SOURCES = $(shell python3 -c "import json; d = json.load(open('designs/ulc_lane.json')); \
@@ -67,7 +70,7 @@ $(SIM_BUILD)/verilator/bench: $(SIM_BUILD)/files.f
 		--x-initial unique --x-assign unique --top-module ulc_tb --Mdir $(SIM_BUILD)/verilator -o bench \
 		-j $(SIM_THREADS) -f $< > $(SIM_BUILD)/verilator.log 2>&1 || { tail -20 $(SIM_BUILD)/verilator.log; exit 1; }
 
-$(addprefix sim-verilator-,$(SIM_RUNS)): sim-verilator-%: $(SIM_BUILD)/verilator/bench
+$(addprefix sim-verilator-,$(SIM_RUNS) $(SIM_EXTRA_RUNS)): sim-verilator-%: $(SIM_BUILD)/verilator/bench
 	@echo "sim: $* (Verilator)"
 	@$< +test=$* +period_ns=$(SIM_PERIOD) > $(SIM_BUILD)/verilator_$*.log 2>&1 || true
 	@grep "^FIGURE\|Verilator: cpu" $(SIM_BUILD)/verilator_$*.log || true
@@ -75,7 +78,7 @@ $(addprefix sim-verilator-,$(SIM_RUNS)): sim-verilator-%: $(SIM_BUILD)/verilator
 		{ grep -m1 "BENCH FAIL" $(SIM_BUILD)/verilator_$*.log; echo "sim: $* failed"; exit 1; }
 	@echo "sim: $* passed"
 
-sim-verilator: $(addprefix sim-verilator-,$(SIM_RUNS))
+sim-verilator: $(addprefix sim-verilator-,$(SIM_RUNS) $(SIM_EXTRA_RUNS))
 
 # The committed vectors match the model and the package's TAPS
 sim-vectors-check:
@@ -298,7 +301,7 @@ sim-lanes-joined-fault: $(SIM_BUILD)/files.f $(SIM_BUILD)/boot_files.f
 # Release 1.6's repairs: each run of the list must pass on rtl/ and fail on release 1.5's RTL with a bench failure,
 # which shows that the run tests the repaired fault. The runs are not in design.json's bench, which holds sign-off's
 # twelve, but in signoff/ulc_top.toml's extra bench.
-REPAIR_RUNS := reset_read early_errors idle_lap
+REPAIR_RUNS := $(SIM_EXTRA_RUNS)
 REPAIR_RELEASE := c4f63a2
 REPAIR_WORK := $(SIM_BUILD)/repairs
 

@@ -184,12 +184,12 @@ SIGNOFF_FLAGS ?=
 signoff-lane: $(LANE)/final.gds $(LANE)/synth/synth.v
 	signoff run signoff/ulc_lane.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/ulc_lane
 
-# Release 1.5: build both levels from RTL to GDS with their hand-off views, then sign off the lane and the top, the
+# Release 1.6: build both levels from RTL to GDS with their hand-off views, then sign off the lane and the top, the
 # top after the lane, whose report it reads, beside the project's own checks. Every step runs even when an earlier one
 # fails, and the target fails at the end if any did.
 OWN_STEPS := check-sources lane-reports top-reports check-floorplan check-floorplan-top check-fourstate \
 	check-shift-enable check-shift-enable-top eq-final check-scan-lane check-scan-top hold-classes-lane \
-	hold-classes-top check-spares sim-late-start sim-lanes-joined sim-lanes-joined-mutants sim-reset-width
+	hold-classes-top check-spares sim-late-start sim-lanes-joined sim-lanes-joined-mutants sim-reset-width sim-repairs
 .PHONY: signoff signoff-levels signoff-own
 signoff:
 	@echo "signoff: start $$(date -u '+%F %T') UTC, commit $$(git rev-parse --short HEAD), THREADS=$(THREADS), SIGNOFF_JOBS=$(SIGNOFF_JOBS)"
@@ -220,8 +220,13 @@ SOURCES_RELEASE := 29eb4d9
 SOURCES_PATCHES := eco/rtl_1.4.patch eco/test_1.4.patch
 SOURCES_LANE_RELEASE := 4135594
 SOURCES_LANE_SUMS := eco/release_1.3.sha256
-# Files that a later reviewed change may alter, each with its reason
-SOURCES_ALLOWED :=
+# Files that a later reviewed change may alter, each with its reason. Release 1.6 repairs three faults of the top
+# (review rows V1 to V3): the register handshake (top_ahb), the history store's lap (top_hist) and the block count of
+# both lap windows (top_sched, top_chain, ulc_top). Its bench gains the runs reset_read, early_errors and idle_lap, and
+# its reference follows the repaired lap windows.
+SOURCES_ALLOWED := rtl/top_ahb.sv rtl/top_hist.sv rtl/top_sched.sv rtl/top_chain.sv rtl/ulc_top.sv \
+	tb/ulc_tb.sv tb/tb_pkg.sv tb/tb_reference_pkg.sv tb/tb_upstream.sv tb/tb_error_source.sv tb/tb_sum_checker.sv \
+	tb/README.rst
 SOURCES_WORK := build/check_sources
 check_sources = scripts/check_sources.sh --release $(SOURCES_RELEASE) --checkout $(1) --work $(2) \
 	$(foreach file,$(SOURCES_ALLOWED),--allow $(file)) $(SOURCES_PATCHES)

@@ -151,7 +151,7 @@
     "data": [
       "tests/cases/vectors"
     ],
-    "seconds": 26,
+    "seconds": 36,
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",

@@ -695,9 +695,9 @@ block, and no block is used twice.
 
 The lap bit is checked against the expected lap of the burst. The scheduler
 keeps a 9-bit block count w for both stores. While a lane is joined, w is the
-number of the last started block. While none is, w goes on from the last start
-at the block rate, one step for every 8,855/256 core cycles with the fraction
-carried, and the next start sets it again. With b the burst's block number, the
+number of the last started block. While none is, w goes on at the block rate,
+one step for every 8,855/256 core cycles without a joined lane since the last
+start, with the fraction carried, and the next start sets it again. With b the burst's block number, the
 expected 9-bit number B is the one with B mod 256 = b in the window from w - 254
 to w + 1 (modulo 512). The burst uses its slot only when the valid flop is set
 and the stored lap equals bit 8 of B. A burst up to 254 blocks (8.27 us) late

@@ -97,6 +97,13 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and the chains are stitched after placement"
 
+# The runs of release 1.6's repairs, beside the twelve of design.json's bench, for the coverage and mutants checks
+[[extra_bench]]
+top = "ulc_tb"
+files = ["tb/models/fakeram7_2048x39.sv", "tb/models/fakeram_256x128.sv", "tb/models/fakeram7_128x64.sv", "tb/tb_pkg.sv", "tb/tb_reference_pkg.sv", "tb/tb_converter.sv", "tb/tb_upstream.sv", "tb/tb_error_source.sv", "tb/tb_sum_checker.sv", "tb/tb_error_checker.sv", "tb/tb_syn_checker.sv", "tb/tb_ahb_master.sv", "tb/ulc_tb.sv"]
+timescale = "1ns/1ps"
+plusargs = ["+test=reset_read", "+test=early_errors", "+test=idle_lap"]
+
 # Coverage points that no input reaches
 
 [[coverage.exclude]]

@@ -313,3 +313,32 @@ while the top's mutant check ran with 8 jobs, and that check set CI's length.
 With 12 jobs for it the mutant check ended after 15.2 minutes, and the lane's
 function check, at 3 jobs, now sets the length at 17.8 minutes, within the
 aim of 20. The layout steps at two threads each ended well before either.
+
+CI at release 1.6
+-----------------
+
+Release 1.6 adds the extra bench of the repairs' runs to the top's function
+check (reset_read, early_errors and idle_lap beside the twelve runs of
+sign-off's bench, 35.2 s and 8.9 s of Verilator CPU time on an idle machine).
+One trial ran ``.ci/run`` from a fresh clone of commit ``07f8a5e`` with an
+empty home folder, beside the top's sign-off of the release run
+make-signoff-7, so the machine carried both: the one-minute load average
+stayed between 9 and 14 on 15 cores.
+
+=================================== =================
+Figure                              ``07f8a5e``
+=================================== =================
+Start (UTC)                         05:15:41
+End (UTC)                           05:52:36
+Whole ``.ci/run``                   36.9 min
+Top: bench, from the start          895 s
+Top: mutants, from the start        2,212 s
+Lane: bench, from the start         1,782 s
+=================================== =================
+
+Every step passed, with the top's mutants at 29 of 30 and 17 of 20 in
+control logic, and its coverage at 99.0% of lines and 98.5% of branches with
+the extra bench. The trial does not measure CI's length against its aim of
+20 minutes, since the release run's sign-off shared the machine. An earlier
+trial of commit ``60ee064`` was stopped at 04:52 to leave the machine to the
+release run. Its length on an idle machine was not measured here.

@@ -168,3 +168,37 @@ checks failing on a copy with the bit stuck at 0. These are one-off runs on
 the sources before any release 1.5 layout, not a release run. The top's whole
 sign-off with the new run, and CI's length without release 1.4's patched
 bench, were not run here.
+
+Release 1.6
+-----------
+
+Three faults of release 1.5 at the top's ports changed the RTL of the top
+after the freeze, each with a bench run that fails on release 1.5 (review rows
+V1 to V3):
+
+==================== ==================================== ==================================================
+File                 Change                               Failing run on release 1.5 (commit ``c4f63a2``)
+==================== ==================================== ==================================================
+``top_ahb.sv``       the core side's armed flag to hclk   ``test=reset_read``: a CTRL read cut by hresetn
+                     through its own synchronizer; hclk   ends with OKAY and 0x00001234, TAP_WI's value
+                     takes an acknowledge only while it
+                     sees it
+``top_hist.sv``      each set's lap in bit 63 of its      ``test=early_errors``: the own sums of block 256
+                     SRAM words, checked in the head      change, since the burst 11 cycles after its block
+                     word against the window w - 247 to   took the records of the frame before
+                     w + 8
+``top_sched.sv``,    a block count that goes on at the    ``test=idle_lap``: the burst of block 280 adds the
+``top_chain.sv``,    block rate while no lane is joined,  local sum of block 24, stored a frame before
+``ulc_top.sv``       which both lap windows follow
+==================== ==================================== ==================================================
+
+The first form of the history change held the laps in 256 flops with a
+32-to-1 select per lane, and its global route overflowed by 130 tracks (run
+top-1) against 80 for release 1.5's RTL on the same flow (run top15-gr); the
+lap moved into the SRAM word, which the record leaves at zero (run top-2, 105
+tracks). ``make sim-repairs`` runs the three runs on ``rtl/`` and on release
+1.5's RTL and fails unless each passes on the first and fails with a bench
+failure on the second; with ``REPAIR_RELEASE=HEAD`` it failed on all three, as
+it must. ``make check-sources`` lists the five RTL files and the bench's
+changed files as allowed to differ from release 1.4's patched copy. The lane's
+sources are unchanged.

@@ -299,6 +299,22 @@ make-signoff-6      both  release 1.5,     +9.9   0       +10.0 80       0     8
                           from a clean                                         buffers
                           clone with the
                           release bars
+top15-gr            top   global route of  +15.3  0       --    80       --    --           release_1.6.rst
+                          release 1.5's
+                          RTL, baseline
+top-1               top   global route,    +13.4  0       --    130      --    --           release_1.6.rst
+                          laps in flops;
+                          stopped
+top-2               top   global route,    +18.4  0       --    105      --    --           release_1.6.rst
+                          laps in SRAM
+                          bit 63
+top-3               top   routed to final  +10.4  0       +10.1 105      0     875 hold     release_1.6.rst
+                          from top-2's                                         buffers
+                          database
+make-signoff-7      both  release 1.6,     +10.4  0       +10.1 105      0     721 hold     release_1.6.rst
+                          from a clean                                         buffers
+                          clone with the
+                          release bars
 =================== ===== ================ ====== ======= ===== ======== ===== ============ ================
 
 The RTL was frozen at commit ``384edf9``, after runs lane-signoff-3 and the

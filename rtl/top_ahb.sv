@@ -6,6 +6,7 @@ module top_ahb
     input  logic             hrst_n,
     input  logic             core_clk,
     input  logic             core_rst_n,
+    input  logic             core_rst_stretched_n,
     input  logic             core_rst_h_n,
     input  logic             hrst_core_n,
     input  logic             ahb_hsel,
@@ -216,7 +217,9 @@ module top_ahb
   logic [31:0] status;
   logic        lanes_joined;
 
-  assign hs_rst_n = core_rst_n && hrst_core_n;
+  // The handshake takes the stretched core reset, so armed stays low for at least 16 core cycles
+  // and hclk sees even a three-cycle core reset.
+  assign hs_rst_n = core_rst_stretched_n && hrst_core_n;
 
   ulc_sync u_request_sync (
       .clk(core_clk),

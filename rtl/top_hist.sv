@@ -144,9 +144,9 @@ module top_hist
     end
   end
 
-  // The burst's update block lies in the window w - 247 to w + 8 around the window count w, so a
+  // The burst's update block lies in the window w - 254 to w + 1 around the window count w, so a
   // burst that comes before its block's records are stored finds the lap before and is skipped.
-  assign window_top = 6'((window_block + 9'd8) >> 3);
+  assign window_top = 6'((window_block + 9'd1) >> 3);
   assign word_lap = window_top[5] ^ (word_slot > window_top[4:0]);
 
   always_ff @(posedge core_clk) begin

@@ -96,7 +96,7 @@ module ulc_top
   );
 
   // A three-cycle core reset can fall between two hclk edges, so the copy sent to
-  // the lanes and to hclk is held low for 16 cycles.
+  // the lanes, to hclk and to the register handshake is held low for 16 cycles.
   ulc_reset_sync #(
       .STRETCH(16)
   ) u_core_reset_out (
@@ -490,6 +490,7 @@ module ulc_top
       .hrst_n(hclk_rst_n),
       .core_clk(core_clk),
       .core_rst_n(core_rst_sync_n),
+      .core_rst_stretched_n(core_rst_out_n),
       .core_rst_h_n(core_rst_h_n),
       .hrst_core_n(hclk_rst_core_n),
       .ahb_hsel(ahb_hsel),

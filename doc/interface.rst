@@ -1148,9 +1148,10 @@ of the mark. For a width between two rows, use the row of the shorter width.
 
 After a long reset a mark on the first or second edge is missed. The table holds
 for a lane that is not joined. A lane that is joined when the reset starts
-takes a mark only from 29 ns after ``rxN_rst_n`` falls, because it clears its
-delay line after the pass of its last started block, which takes up to 43 core
-cycles, and a mark on the table's edges then joins it one frame later.
+takes every mark from 29 ns after ``rxN_rst_n`` falls. It may miss an earlier
+one, even on the table's edges, because it clears its delay line after the
+pass of its last started block, which takes up to 43 core cycles, and it then
+joins at the next frame mark.
 
 A reset of one domain never changes what the ports of another domain accept,
 except through the rules above.

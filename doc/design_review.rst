@@ -733,7 +733,7 @@ of the testbench that fails on release 1.5 and passes on release 1.6.
      - serious
      - Each slot keeps bit 8 of its set's update block, and a burst uses the
        slot only when that lap equals the expected one, from the window
-       w - 247 to w + 8 around the block count w. A burst that comes before
+       w - 254 to w + 1 around the block count w. A burst that comes before
        its records are stored is skipped and sets STICKY bit 20
        (specification and plan, History store).
      - ``test=early_errors``: the first burst of frame 1 comes 10 cycles
@@ -754,3 +754,48 @@ of the testbench that fails on release 1.5 and passes on release 1.6.
        node comes back at the next frame, and every burst passes with a zero
        local term and sets STICKY bit 16. ``test=upstream`` now expects its
        bursts 256 blocks late to pass with a zero local term.
+
+Release 1.7 repairs
+===================
+
+Two cases that release 1.6's repairs left wrong at the ports, each with its
+fix in the RTL of the top and the run of the testbench that fails on release
+1.6 and passes on release 1.7.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covering test or run
+   * - V4
+     - A core reset of 3 or 4 core cycles holds the handshake's armed flag
+       low for as long, so it can fall between two hclk edges and hclk never
+       sees it. A CTRL read that waits at the reset then takes the cleared
+       acknowledge as its answer and ends with OKAY and the data of the
+       previous core register read.
+     - serious
+     - The core side of the handshake takes the stretched core reset, so
+       armed stays low for at least 16 core cycles (specification and plan,
+       Crossings, and interface specification, Where requests meet).
+     - ``test=short_reset_read``: core resets of 3 and 4 core cycles at
+       every phase against hclk, 0 to 6 core cycles after the read's address
+       phase, after odd and even access counts.
+   * - V5
+     - The window of V2 reached to the update block after w, so a burst
+       counted as early from eight blocks before its own, and one of a frame
+       earlier was paired only until block n+248 started, 8,578 core cycles
+       after its block. That is below the 8 us error delay with the record
+       latency added (8,622 cycles), and such a burst was skipped.
+     - serious
+     - The window's top is the block after w, so a burst is paired until
+       block n+255 starts (specification and plan, History store).
+       ``test=early_errors`` takes its bursts that come before block n-1
+       starts as bursts of a frame earlier.
+     - ``test=late_errors``: the first burst of the stream comes between
+       8,622 cycles and the late end after its block, and a frame's bursts
+       come back to back from 200 cycles after its last block. Every lane
+       takes the update.

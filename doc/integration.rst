@@ -538,8 +538,8 @@ rising edge of its clock after the port falls.
    * - ``core_rst_n``
      - 3 core_clk cycles
      - All core_clk logic of the top and the lanes. A copy stretched to 16
-       core cycles also resets every lane's converter side and the hclk side
-       of the register handshake
+       core cycles resets the lanes, the core side of the register
+       handshake, and through a synchronizer on hclk its hclk side
    * - ``hresetn``
      - 2 hclk cycles
      - The AHB slave, SCRATCH and both sides of the register handshake. The

@@ -411,11 +411,13 @@ with no lane joined.
 
 An err_in burst of update block n updates the taps of a lane when its first
 word comes after the records are stored (section Store timing of the
-specification and plan) and before block n+248 is started, which is no sooner
-than 8,578 core cycles after the last transfer of sample 8n+7 at the pins of
-the latest up lane. A burst that comes after update block n-8 was started
-and before the records of block n are stored is skipped, and so is a later
-one. The 8 us error delay of the statement of work lies inside this window.
+specification and plan) and before block n+255 is started, about 8,820 core
+cycles after block n. A burst that comes after block n-1 was started and
+before the records of block n are stored is skipped, and so is one that comes
+later than the window. A burst that comes before block n-1 is started is
+taken as the burst of update block n-256, a frame earlier. The 8 us error
+delay of the statement of work, with the record latency added, lies inside
+this window.
 
 
 With no lane enabled
@@ -1309,8 +1311,10 @@ results.
    * - A core reset against the core side's answer to a waiting access
      - The core side answers a request a few core cycles after it arrives,
        also in the three cycles before a reset takes hold. The reset drops the
-       core side's armed flag one or more cycles after the answer, and hclk
-       sees the answer and the flag through synchronizers of the same kind.
+       core side's armed flag one or more cycles after the answer and holds
+       it low for at least 16 core cycles, so hclk sees it after the
+       shortest core reset. hclk sees the answer and the flag through
+       synchronizers of the same kind.
        hclk takes an answer only while it sees the flag set. An access to a
        core register or TAP_CMD that is waiting when ``core_rst_n`` falls
        therefore ends with OKAY when its answer reached hclk first, and

@@ -711,8 +711,9 @@ History store
 
 Each lane's store takes 8 writes per update block (four ``hist_data`` words
 make one SRAM word) and 8 reads per error burst, the head word among them. Its
-512 records cover 32 update blocks, 8.33 us, which holds the 8 us error delay
-with the record latency added. During a burst, reads take every other cycle at
+512 records cover 32 update blocks, 8.33 us. The window below pairs a burst
+for 255 blocks after its update block, which holds the 8 us error delay with
+the record latency added. During a burst, reads take every other cycle at
 most, so a write that meets a read waits one cycle in the assembly register.
 The read of the next slot's head word takes a cycle that neither uses, and it
 fits in the free cycles of the previous burst, so bursts may come back to back.
@@ -732,13 +733,13 @@ block was started before.
 The store writes bit 8 of the set's update block into bit 63 of each SRAM word,
 where the record has a zero, and clears that bit again on the way to the lane.
 An error burst of slot k expects the update block U with U mod 256 = 8k in the
-window from w - 247 to w + 8 (modulo 512), with w the block count of section
+window from w - 254 to w + 1 (modulo 512), with w the block count of section
 Local-sum store. A lane uses the slot only when its valid flop is set and the
 lap in the prefetched head word equals bit 8 of U. The window's top is the
-next update block after w, so a burst that comes after the previous update
-block was started but before its own records are stored finds the set of a
-frame earlier and is skipped. A burst is paired until block U + 248 is
-started.
+block after w, so a burst that comes after block U - 1 was started but before
+its own records are stored finds the set of a frame earlier and is skipped,
+and one that comes before block U - 1 is started is taken for U - 256. A
+burst is paired until block U + 255 is started.
 
 Synthesis delay line
 ====================
@@ -969,7 +970,9 @@ Crossings
        read data, and the core side's armed flag, each through ``ulc_sync``.
        A reset of the core side drops armed a cycle before it clears the
        acknowledge, and hclk takes an acknowledge only while it sees armed,
-       so a reset never passes for an answer.
+       so a reset never passes for an answer. The core side takes the
+       stretched core reset, so armed stays low for at least 16 core cycles
+       and hclk sees every legal core reset.
    * - Core reset state
      - core_clk to hclk
      - The stretched core reset through a reset synchronizer on hclk, which
@@ -1091,14 +1094,14 @@ resets:
    * - Top, core logic
      - ``core_rst_n``
      - None
-   * - Top, copy for the lanes and hclk
+   * - Top, copy for the lanes, hclk and the handshake
      - ``core_rst_n``
      - 16 core cycles
    * - Top, hclk side
      - The stretched core copy, and ``hresetn`` through its own synchronizer
      - None
    * - Top, core side of the handshake
-     - ``hresetn``, together with the core logic's copy
+     - ``hresetn``, together with the stretched core copy
      - None
    * - Lane, converter side
      - ``rxN_rst_n`` and the top's stretched core copy, each through its own
@@ -1118,8 +1121,8 @@ empty even when the other side did not see the reset (a stopped converter
 clock). The core reset is stretched for the other domains because a pulse of
 three core cycles can fall between two hclk edges. Sixteen core cycles
 (15.1 ns) cover three hclk edges and seven converter clock edges. The top's
-own core logic takes the unstretched copy, so the lanes leave reset a few
-cycles after it. The port-level outcome of each reset is in
+own core logic takes the unstretched copy, so the lanes and the handshake
+leave reset a few cycles after it. The port-level outcome of each reset is in
 the interface specification, section Resets.
 
 

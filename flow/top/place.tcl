@@ -17,8 +17,26 @@ buffer_ports
 
 # Place for timing and for room to route, then buffer the scan enable and other heavy nets and legalize.
 # The band is near its capacity where it meets the spine, so the placer aims below full use of the routes there.
+# Hold the band's foot at the spine's two edges to a partial density while the placer spreads the cells. Every net
+# from the band over a lane to the spine's logic below the band turns there, and cells packed into those gcells took
+# the tracks that the turns need. The legalizer would treat a partial blockage as a full one, so it goes before that.
+set block [ord::get_db_block]
+set west_box [[$block findInst u_lane3] getBBox]
+set east_box [[$block findInst u_lane4] getBBox]
+set corner_half [ord::microns_to_dbu $top_corner_half_width]
+set corner_top [expr {[$west_box yMax] + [ord::microns_to_dbu $top_corner_height]}]
+set corner_blockages {}
+foreach edge [list [$west_box xMax] [$east_box xMin]] {
+    set blockage [odb::dbBlockage_create $block [expr {$edge - $corner_half}] [$west_box yMax] \
+        [expr {$edge + $corner_half}] $corner_top]
+    $blockage setMaxDensity $top_corner_density
+    lappend corner_blockages $blockage
+}
 global_placement -timing_driven -routability_driven -routability_target_rc_metric $top_routability_target \
     -density $top_place_density -random_seed $top_place_seed
+foreach blockage $corner_blockages {
+    odb::dbBlockage_destroy $blockage
+}
 
 # Add the spare cell groups ahead of the stitch, which puts their flops on their domain's chain
 source $flow_dir/common/spares.tcl

@@ -40,6 +40,11 @@ set top_place_density 0.60
 set top_routability_target 0.8
 set top_place_seed 2
 
+# Band's foot at the spine's edges during global placement: half width and height in um, and the density in percent
+set top_corner_half_width 12.0
+set top_corner_height 9.0
+set top_corner_density 35
+
 # Spare cells, placed after global placement, with the groups of flow/common/spares.tcl. The grid pitch {x y} and its
 # first row below the core's top are in um, and each domain group {clock flop_patterns} sits near the centre of that
 # clock's matching flops. The dense row is centred over the control registers, just above the band's foot, where the

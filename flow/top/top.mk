@@ -53,13 +53,8 @@ $(TOP)/cts.odb: $(TOP)/stamps/cts
 
 # Route the top globally, repair timing on its wires and report its congestion. The stage fails on overflow beyond
 # TOP_OVERFLOW_LIMIT tracks and then leaves its database as global_route_overflow.odb. The lowest rows of the north band
-# and the spine's corners beside them end over the router's reserve in every run, 33 tracks with the SRAMs clocked
-# with the registers and 54 with the SRAMs' planned lead, with free tracks on each of those edges, and detailed routing
-# closes there. With bit 21 in synthesis the same corners ended at 48 to 72 tracks, as the spare groups of the band row
-# alone moved it, and detailed routing closed with no violation at 72. With the lap windows of release 1.6 the placer
-# puts about 190 more cells of the synthesis bank west of the spine, the band's crossing nets rise from 1,054 to 1,185
-# and the overflow from 80 to 105 tracks, and detailed routing closes with no violation. The limit stops a run that
-# overflows further.
+# at the spine's corners end over the router's reserve in every run, with free tracks on each of those edges, and
+# detailed routing closes there with no violation. The limit stops a run that overflows further.
 TOP_OVERFLOW_LIMIT ?= 120
 export TOP_OVERFLOW_LIMIT
 top-global-route: $(TOP)/global_route.odb

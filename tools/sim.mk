@@ -6,8 +6,8 @@ SIM_RUNS := $(shell python3 -c "import json, re; \
 	args = json.load(open('design.json'))['bench']['plusargs']; \
 	names = [re.fullmatch(r'\+test=(\w+)', arg) for arg in args]; \
 	print(' '.join(name.group(1) if name else '!' + arg.replace(' ', '_') for name in names))")
-# The runs of release 1.6's repairs, an extra bench of the top beside design.json's twelve
-SIM_EXTRA_RUNS := reset_read early_errors idle_lap
+# The runs of the repairs of releases 1.6 and 1.7, an extra bench of the top beside design.json's twelve
+SIM_EXTRA_RUNS := reset_read early_errors idle_lap short_reset_read late_errors
 SIM_LANE_HOLDS := 28 29 34 36 40 42
 SIM_SEED ?= 1
 SIM_PERIOD ?= 0.941176
@@ -298,11 +298,10 @@ sim-lanes-joined-fault: $(SIM_BUILD)/files.f $(SIM_BUILD)/boot_files.f
 		else echo "sim-lanes-joined-fault: $$run failed, but not on bit 21: $(call joined_why,$(JOINED_FAULT)/$$run.log)"; failed=1; fi; \
 	done; test $$failed -eq 0 && echo "sim-lanes-joined-fault: every bit 21 check failed on the stuck bit"
 
-# Release 1.6's repairs: each run of the list must pass on rtl/ and fail on release 1.5's RTL with a bench failure,
-# which shows that the run tests the repaired fault. The runs are not in design.json's bench, which holds sign-off's
-# twelve, but in signoff/ulc_top.toml's extra bench.
-REPAIR_RUNS := $(SIM_EXTRA_RUNS)
-REPAIR_RELEASE := c4f63a2
+# The repairs of releases 1.6 and 1.7: each run of a set must pass on rtl/ and fail with a bench failure on the RTL of
+# the release before the repair, which shows that the run tests the repaired fault. A set is RELEASE:RUN,RUN. The runs
+# are not in design.json's bench, which holds sign-off's twelve, but in signoff/ulc_top.toml's extra bench.
+REPAIR_SETS := c4f63a2:reset_read,early_errors,idle_lap 60ee064:short_reset_read,late_errors
 REPAIR_WORK := $(SIM_BUILD)/repairs
 
 .PHONY: sim-repairs
@@ -312,23 +311,26 @@ repair_run = poppy sim -f $(1)/files.f --top ulc_tb --seed $(SIM_SEED) --threads
 	+test=$(2) +period_ns=$(SIM_PERIOD) > $(1)/$(2).log 2>&1 && tail -n 1 $(1)/$(2).log | grep -qx "BENCH PASS"
 
 sim-repairs: $(SIM_BUILD)/files.f
-	@git rev-parse --verify -q $(REPAIR_RELEASE)^{commit} > /dev/null \
-		|| { echo "sim-repairs: FAIL git history is missing: commit $(REPAIR_RELEASE) is not in this clone"; exit 1; }
-	@rm -rf $(REPAIR_WORK) && mkdir -p $(REPAIR_WORK)/current $(REPAIR_WORK)/release
+	@rm -rf $(REPAIR_WORK) && mkdir -p $(REPAIR_WORK)/current
 	@cp $< $(REPAIR_WORK)/current/files.f
-	@git archive $(REPAIR_RELEASE) rtl | tar -x -C $(REPAIR_WORK)/release
-	@sed "s#^rtl/#$(REPAIR_WORK)/release/rtl/#" $< > $(REPAIR_WORK)/release/files.f
-	@echo "sim-repairs: $(words $(REPAIR_RUNS)) runs on rtl/ and on the RTL of $(REPAIR_RELEASE), start $$(date -u +%T)"
-	@failed=""; for run in $(REPAIR_RUNS); do \
-		if $(call repair_run,$(REPAIR_WORK)/current,$$run); then echo "sim-repairs: $$run passes on rtl/ $$(date -u +%T)"; \
-		else echo "sim-repairs: $$run FAILED on rtl/: $$(grep -m 1 -E 'BENCH FAIL|Error|ERROR' $(REPAIR_WORK)/current/$$run.log || tail -n 1 $(REPAIR_WORK)/current/$$run.log)"; \
-			failed="$$failed $$run"; fi; \
-		if $(call repair_run,$(REPAIR_WORK)/release,$$run); then echo "sim-repairs: $$run PASSED on $(REPAIR_RELEASE), so it misses the fault"; \
-			failed="$$failed $$run"; \
-		elif grep -q "BENCH FAIL" $(REPAIR_WORK)/release/$$run.log; then \
-			echo "sim-repairs: $$run fails on $(REPAIR_RELEASE) as it must: $$(grep -m 1 'BENCH FAIL' $(REPAIR_WORK)/release/$$run.log | cut -c1-200)"; \
-		else echo "sim-repairs: $$run ended on $(REPAIR_RELEASE) without a bench failure: $$(tail -n 1 $(REPAIR_WORK)/release/$$run.log)"; \
-			failed="$$failed $$run"; fi; \
+	@echo "sim-repairs: $(words $(REPAIR_SETS)) sets of runs on rtl/ and on the RTL before each repair, start $$(date -u +%T)"
+	@failed=""; for set in $(REPAIR_SETS); do \
+		release=$${set%%:*}; runs=$$(echo $${set#*:} | tr ',' ' '); \
+		if ! git rev-parse --verify -q $$release^{commit} > /dev/null; then \
+			echo "sim-repairs: FAIL git history is missing: commit $$release is not in this clone"; failed="$$failed $$release"; continue; fi; \
+		mkdir -p $(REPAIR_WORK)/$$release && git archive $$release rtl | tar -x -C $(REPAIR_WORK)/$$release; \
+		sed "s#^rtl/#$(REPAIR_WORK)/$$release/rtl/#" $< > $(REPAIR_WORK)/$$release/files.f; \
+		for run in $$runs; do \
+			if $(call repair_run,$(REPAIR_WORK)/current,$$run); then echo "sim-repairs: $$run passes on rtl/ $$(date -u +%T)"; \
+			else echo "sim-repairs: $$run FAILED on rtl/: $$(grep -m 1 -E 'BENCH FAIL|Error|ERROR' $(REPAIR_WORK)/current/$$run.log || tail -n 1 $(REPAIR_WORK)/current/$$run.log)"; \
+				failed="$$failed $$run"; fi; \
+			if $(call repair_run,$(REPAIR_WORK)/$$release,$$run); then echo "sim-repairs: $$run PASSED on $$release, so it misses the fault"; \
+				failed="$$failed $$run"; \
+			elif grep -q "BENCH FAIL" $(REPAIR_WORK)/$$release/$$run.log; then \
+				echo "sim-repairs: $$run fails on $$release as it must: $$(grep -m 1 'BENCH FAIL' $(REPAIR_WORK)/$$release/$$run.log | cut -c1-200)"; \
+			else echo "sim-repairs: $$run ended on $$release without a bench failure: $$(tail -n 1 $(REPAIR_WORK)/$$release/$$run.log)"; \
+				failed="$$failed $$run"; fi; \
+		done; \
 	done; \
 	if [ -n "$$failed" ]; then echo "sim-repairs: FAILED:$$failed"; exit 1; fi; \
-	echo "sim-repairs: every run passes on rtl/ and fails on $(REPAIR_RELEASE), end $$(date -u +%T)"
+	echo "sim-repairs: every run passes on rtl/ and fails on the RTL before its repair, end $$(date -u +%T)"

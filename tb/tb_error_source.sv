@@ -29,12 +29,13 @@ module tb_error_source (
   int zero_until = NEVER;
   int zero_subband = -1;
 
-  // Bursts sent ahead of their records: from update block early_next to early_until, each burst is due
-  // early_offsets cycles after the last sample of its block at the latest lane, the offsets taken in turn.
-  int early_next = NEVER;
-  int early_until = NEVER;
-  int early_offsets [$];
+  // Bursts at set times, ahead of their records or late: from update block timed_next to timed_until, each burst is
+  // due timed_offsets cycles after the last sample of its block at the latest lane, the offsets taken in turn.
+  int timed_next = NEVER;
+  int timed_until = NEVER;
+  int timed_offsets [$];
   int early_bursts = 0;
+  int other_frame_bursts = 0;
 
   // a single flagged word driven in the next free cycle, or a whole burst without the flag
   bit inject_pending = 0;
@@ -61,43 +62,66 @@ module tb_error_source (
         || (update_block >= zero_from && update_block < zero_until && subband == zero_subband);
   endfunction
 
+  function automatic string timing_text(real last_sample);
+    real offset = ($realtime - last_sample) / core_period;
+    return (offset < 0.0) ? $sformatf("%0.0f cycles before", -offset) : $sformatf("%0.0f cycles after", offset);
+  endfunction
+
   // Record the tap event of a burst taken in sync at its first word.
   function automatic void dispatch(int update_block);
     real word_time [SUBBANDS];
+    cpx_t error_value [SUBBANDS];
     bit [LANES-1:0] apply = '0;
-    bit [SUBBANDS-1:0] zeroed = '0;
+    bit nonzero = 0;
+    int expected = expected_update(update_block, $realtime);
     real last_sample = sample_end(LANES - 1, 8 * update_block + 7);
     for (int subband = 0; subband < SUBBANDS; subband++) begin
       word_time[subband] = $realtime + subband * core_period;
-      zeroed[subband] = zeroed_word(update_block, subband) || update_block == drop_update;
+      error_value[subband] = error_of(update_block, subband);
+      if (zeroed_word(update_block, subband) || update_block == drop_update) begin
+        error_value[subband].i = 0;
+        error_value[subband].q = 0;
+      end
+      nonzero |= error_value[subband] != 0;
     end
     for (int lane = 0; lane < LANES; lane++) begin
-      bit valid = record_valid(lane, update_block, word_time[0], word_time[SUBBANDS - 1]);
+      bit valid = record_valid(lane, expected, word_time[0], word_time[SUBBANDS - 1]);
       apply[lane] = adapt_enabled && valid;
       if (adapt_enabled && !valid && lane_joined_now(lane))
         skip_expected = 1;
     end
-    if (apply != 0 && zeroed != '1)
-      taps_update(update_block, word_time, apply, zeroed);
+    if (apply != 0 && nonzero)
+      taps_update(update_block, expected, word_time, apply, error_value);
 
     // A burst ahead of its records must leave every tap alone. The first one is named when a tap fails later.
-    if (adapt_enabled && joined_mask(update_block) != 0
+    if (adapt_enabled && joined_mask(update_block) != 0 && expected == update_block
         && $realtime < sample_end(0, 8 * update_block + 7) + RECORD_EARLIEST * core_period) begin
       if (early_skip_at < 0.0) begin
         early_skip_at = $realtime;
-        early_skip_text = $sformatf("the error burst of update block %0d came %0.0f cycles after the last sample of its block, before its records were stored, and must change no tap",
-                                    update_block, ($realtime - last_sample) / core_period);
+        early_skip_text = $sformatf("the error burst of update block %0d came %s the last sample of its block, before its records were stored, and must change no tap",
+                                    update_block, timing_text(last_sample));
       end
       early_bursts++;
       if (early_bursts == 1 || early_bursts % 8 == 0)
-        note($sformatf("error burst of block %0d, %0.0f cycles after its last sample: ahead of its records, %0d such bursts",
-                       update_block, ($realtime - last_sample) / core_period, early_bursts));
+        note($sformatf("error burst of block %0d, %s its last sample: ahead of its records, %0d such bursts",
+                       update_block, timing_text(last_sample), early_bursts));
+    end
+
+    // a burst taken for the same block of another frame
+    if (expected >= 0 && expected != update_block) begin
+      other_frame_at = $realtime;
+      other_frame_text = $sformatf("the error burst of update block %0d came %s the last sample of its block, so it expects block %0d, and lanes %b must update from its records",
+                                   update_block, timing_text(last_sample), expected, apply);
+      other_frame_bursts++;
+      if (other_frame_bursts == 1 || other_frame_bursts % 8 == 0)
+        note($sformatf("error burst of block %0d, %s its last sample: expects block %0d, lanes %b update, %0d such bursts",
+                       update_block, timing_text(last_sample), expected, apply, other_frame_bursts));
     end
   endfunction
 
-  function automatic real early_due(int update_block);
+  function automatic real timed_due(int update_block);
     return sample_end(LANES - 1, 8 * update_block + 7)
-         + early_offsets[(update_block / UPDATE_EVERY) % early_offsets.size()] * core_period;
+         + timed_offsets[(update_block / UPDATE_EVERY) % timed_offsets.size()] * core_period;
   endfunction
 
   always @(posedge core_clk) begin
@@ -134,10 +158,10 @@ module tb_error_source (
       end
     end
 
-    // bursts ahead of their records, each at its own time
-    if (early_next < early_until && $realtime >= early_due(early_next)) begin
-      waiting.push_back(early_next);
-      early_next += UPDATE_EVERY;
+    // bursts at set times
+    if (timed_next < timed_until && $realtime >= timed_due(timed_next)) begin
+      waiting.push_back(timed_next);
+      timed_next += UPDATE_EVERY;
     end
 
     // start the next burst
@@ -201,6 +225,7 @@ module tb_error_source (
         note($sformatf("error burst of block %0d realigns err_in; it must update no tap", current));
       else
         dispatch(current);
+      slot_used_at[err_receiver.block] = $realtime;
     end
     err_valid[slot] = valid;
     err_frame[slot] = frame;

@@ -16,6 +16,7 @@ package tb_pkg;
   localparam int SAMPLES = FRAMES * FRAME_SAMPLES;
   localparam int UPDATES = BLOCKS / UPDATE_EVERY;
   localparam int STEP = 4;
+  localparam int STEP_RESET = 13;
   localparam int DELTA_W = 20;
   localparam int SATURATE_FIRST = 150;
   localparam int SATURATE_BLOCKS = 4;
@@ -48,8 +49,8 @@ package tb_pkg;
   localparam int SCHEDULER_CYCLES = 7;
   localparam int SUM_WINDOW_LATE = 254;
   localparam int SUM_WINDOW_EARLY = 1;
-  localparam int ERROR_WINDOW_LATE = 247;
-  localparam int ERROR_WINDOW_EARLY = 8;
+  localparam int ERROR_WINDOW_LATE = 254;
+  localparam int ERROR_WINDOW_EARLY = 1;
   localparam int TAP_BOUND = 12;
   localparam int CHAIN_LATENCY = 5;
   localparam int SYN_BOUND = 128;
@@ -238,6 +239,47 @@ package tb_pkg;
     return delta;
   endfunction
 
+  // record and NLMS arithmetic of the lane
+  function automatic cpx_t record_regressor(cpx_t value);
+    cpx_t result;
+    result.i = int'(sat(rnd(value.i, 2), 14));
+    result.q = int'(sat(rnd(value.q, 2), 14));
+    return result;
+  endfunction
+
+  function automatic longint nlms_scale(longint product, int amount);
+    if (amount <= 0)
+      return product <<< -amount;
+    return rnd(product, amount);
+  endfunction
+
+  function automatic cpx_t error_product(cpx_t error, cpx_t regressor, int amount);
+    cpx_t result;
+    result.i = int'(sat(nlms_scale(longint'(error.i) * regressor.i + longint'(error.q) * regressor.q, amount), DELTA_W));
+    result.q = int'(sat(nlms_scale(longint'(error.q) * regressor.i - longint'(error.i) * regressor.q, amount), DELTA_W));
+    return result;
+  endfunction
+
+  // Tap increments from the record of record_block and one error word at the step register value step. They are
+  // clamped to DELTA_W bits like the vectors' increments, which leaves sat18(w + d) unchanged.
+  function automatic taps_t nlms_delta(int lane, int record_block, int subband, int join_frame, cpx_t error, int step);
+    cpx_t now = record_regressor(xs_of(lane, record_block, subband, join_frame));
+    cpx_t previous = record_regressor(xs_previous(lane, record_block, subband, join_frame));
+    longint power = longint'(now.i) * now.i + longint'(now.q) * now.q
+                  + longint'(previous.i) * previous.i + longint'(previous.q) * previous.q;
+    int shift = 0;
+    taps_t delta;
+    while (power >= (longint'(2) <<< shift))
+      shift++;
+    delta.w0 = error_product(error, now, shift + step - 12);
+    delta.w1 = error_product(error, previous, shift + step - 12);
+    return delta;
+  endfunction
+
+  function automatic cpx_t error_of(int update_block, int subband);
+    return error_word(errors[(update_block / UPDATE_EVERY) * SUBBANDS + subband]);
+  endfunction
+
   function automatic taps_t apply_delta(taps_t taps, taps_t delta);
     taps_t result;
     result.w0.i = sat18_add(taps.w0.i, delta.w0.i);
@@ -280,6 +322,12 @@ package tb_pkg;
 
   function automatic void note(string text);
     $display("[%s %0.1f ns] %s", test_name, $realtime, text);
+  endfunction
+
+  function automatic void nlms_case(int lane, int block, int subband, int join_frame);
+    if (nlms_delta(lane, block, subband, join_frame, error_of(block, subband), STEP) != delta_of(lane, block, subband, join_frame))
+      fail($sformatf("bench NLMS increment disagrees with the model in update block %0d, lane %0d, subband %0d, join at frame %0d",
+                     block, lane, subband, join_frame));
   endfunction
 
   // load the vectors and check the bench arithmetic against the model's cases
@@ -327,6 +375,18 @@ package tb_pkg;
         fail($sformatf("bench FIR disagrees with the model in case %0d: %s against %s",
                        index, cpx_text(got), cpx_text(expected)));
     end
+
+    // NLMS cases: the bench's increments at the vectors' step against the model's, for a lane joined at frame 0 and
+    // for the first two update blocks after a join at a later mark
+    for (int update = 0; update < UPDATES; update++)
+      for (int subband = 0; subband < SUBBANDS; subband++)
+        for (int lane = 0; lane < LANES; lane++) begin
+          int block = update * UPDATE_EVERY;
+          int frame = block / FRAME_BLOCKS;
+          nlms_case(lane, block, subband, 0);
+          if (frame > 0 && block % FRAME_BLOCKS <= UPDATE_EVERY)
+            nlms_case(lane, block, subband, frame);
+        end
 
     // chain add cases
     foreach (selftest_chain[index]) begin

@@ -47,7 +47,13 @@ package tb_reference_pkg;
 
   // control state the bench has written
   bit adapt_enabled = 0;
+  int adapt_step = STEP;
   bit [7:0] lanes_enabled = 8'hff;
+
+  // Every burst clears the valid flops of its slot at its first word, whichever lap it expects, so a set of records
+  // serves one burst at most. This is the last first word of each slot.
+  localparam int SLOTS = FRAME_BLOCKS / UPDATE_EVERY;
+  real slot_used_at [SLOTS];
 
   // sum_in and err_in words as driven, by cycle, with what the node must do with each
   bit up_valid [LOG_SIZE];
@@ -76,9 +82,12 @@ package tb_reference_pkg;
   // last core reset, which clears every stored local sum and record
   real core_reset_at = -1.0;
 
-  // the first error burst that came before its records were stored, for failure messages
+  // the first error burst that came before its records were stored, and the last one taken for the same block of
+  // another frame, for failure messages
   real early_skip_at = -1.0;
   string early_skip_text = "";
+  real other_frame_at = -1.0;
+  string other_frame_text = "";
 
   // words driven in these windows may be cut by a core reset
   real sum_cut_from = 1.0e18;
@@ -263,17 +272,20 @@ package tb_reference_pkg;
     return index;
   endfunction
 
-  // Error burst of update_block dispatched with word m driven at word_time[m]; apply[lane] says who updates.
-  function automatic void taps_update(int update_block, real word_time [SUBBANDS], bit [LANES-1:0] apply,
-                                      bit [SUBBANDS-1:0] zeroed);
-    int index = new_event($sformatf("update of block %0d, lanes %b", update_block, apply));
+  // Error burst of update_block dispatched with word m driven at word_time[m]. The lanes in apply update from their
+  // records of record_block and the burst's error words, at the step in effect.
+  function automatic void taps_update(int update_block, int record_block, real word_time [SUBBANDS],
+                                      bit [LANES-1:0] apply, cpx_t error_value [SUBBANDS]);
+    int index = new_event(record_block == update_block ? $sformatf("update of block %0d, lanes %b", update_block, apply)
+        : $sformatf("update of block %0d with the records of block %0d, lanes %b", update_block, record_block, apply));
     for (int subband = 0; subband < SUBBANDS; subband++) begin
       event_low[index][subband] = word_time[subband];
       event_high[index][subband] = word_time[subband] + TAP_BOUND * core_period;
       for (int lane = 0; lane < LANES; lane++)
-        if (apply[lane] && !zeroed[subband])
+        if (apply[lane])
           tap_state[index][lane][subband] = apply_delta(tap_state[index][lane][subband],
-              delta_of(lane, update_block, subband, join_frame_of(lane, update_block)));
+              nlms_delta(lane, record_block, subband, join_frame_of(lane, record_block), error_value[subband],
+                         adapt_step));
     end
   endfunction
 
@@ -307,54 +319,92 @@ package tb_reference_pkg;
     return index_tap ? tap_state[event_count - 1][lane][subband].w1 : tap_state[event_count - 1][lane][subband].w0;
   endfunction
 
-  // Whether lane's records of update_block are used by a burst dispatched from first_word on. The burst expects the
-  // update block in the window from w - 247 to w + 8, and a lane uses its slot only when the slot holds the records
-  // of that block. A burst that comes before the records are stored is therefore skipped, and so is one that comes
-  // after block update_block + 248 is started. Either outcome in between is left out of the runs, since the taps
-  // would then depend on cycle timing for good.
-  function automatic bit record_valid(int lane, int update_block, real first_word, real last_word);
-    int index = span_of(lane, update_block);
-    member_t member = membership(lane, update_block);
-    real stored = sample_end(LANES - 1, 8 * update_block + 7) + RECORD_BOUND * core_period;
-    real earliest = sample_end(0, 8 * update_block + 7) + RECORD_EARLIEST * core_period;
+  // Update block in the window from w - ERROR_WINDOW_LATE to w + ERROR_WINDOW_EARLY with the number of update_block
+  // modulo one frame.
+  function automatic int window_update(int update_block, int count);
+    int top = count + ERROR_WINDOW_EARLY - update_block;
+    int frames = (top >= 0) ? top / FRAME_BLOCKS : -((FRAME_BLOCKS - 1 - top) / FRAME_BLOCKS);
+    return update_block + frames * FRAME_BLOCKS;
+  endfunction
+
+  // The update block whose records a burst of update_block expects when its first word comes at first_word, or -1
+  // when no lane can hold records of it. The burst expects the block itself until block update_block + 255 is
+  // started, and the same block of the frame before while block update_block - 1 is not started. Near either start
+  // the expected block would depend on cycle timing, so the bench refuses such a burst when some lane was joined for
+  // one of the two blocks.
+  function automatic int expected_update(int update_block, real first_word);
     int low;
     int high;
+    int low_update;
+    int high_update;
+    if (!window_range(first_word, update_block - FRAME_BLOCKS - UPDATE_EVERY, low, high))
+      return -1;
+    low_update = window_update(update_block, low);
+    high_update = window_update(update_block, high);
+    if (low_update == high_update)
+      return low_update;
+    for (int lane = 0; lane < LANES; lane++)
+      if (membership(lane, low_update) != MEMBER_OUT || membership(lane, high_update) != MEMBER_OUT)
+        fail($sformatf("bench scenario: error of block %0d sent while block %0d may be started, so it may expect update block %0d or %0d",
+                       update_block, high_update - ERROR_WINDOW_EARLY, low_update, high_update));
+    return -1;
+  endfunction
+
+  // Whether lane's records of record_block, the update block that the burst expects, are used by a burst dispatched
+  // from first_word on. The slot must hold them: stored before the burst, not cleared since by another burst of the
+  // slot or by the lane going down. Either outcome near those limits is left out of the runs, since the taps would
+  // then depend on cycle timing for good.
+  function automatic bit record_valid(int lane, int record_block, real first_word, real last_word);
+    int index;
+    member_t member;
+    real stored;
+    real earliest;
+    real used;
+    if (record_block < 0)
+      return 0;
+    index = span_of(lane, record_block);
+    member = membership(lane, record_block);
     if (member == MEMBER_EITHER)
-      fail($sformatf("bench scenario: lane %0d left while update block %0d was started", lane, update_block));
+      fail($sformatf("bench scenario: lane %0d left while update block %0d was started", lane, record_block));
     if (member == MEMBER_OUT || index < 0)
       return 0;
 
-    // the update block that the burst expects
-    if (!window_range(first_word, update_block - UPDATE_EVERY, low, high) || update_block > low + ERROR_WINDOW_EARLY)
-      fail($sformatf("bench scenario: error of block %0d sent before update block %0d is surely started", update_block,
-                     update_block - UPDATE_EVERY));
-    if (update_block < low - ERROR_WINDOW_LATE)
-      return 0;
-    if (update_block < high - ERROR_WINDOW_LATE)
-      fail($sformatf("bench scenario: error of block %0d sent while block %0d may be started", update_block,
-                     update_block + FRAME_BLOCKS - UPDATE_EVERY));
-
     // records stored before the burst
+    stored = sample_end(LANES - 1, 8 * record_block + 7) + RECORD_BOUND * core_period;
+    earliest = sample_end(0, 8 * record_block + 7) + RECORD_EARLIEST * core_period;
     if (first_word < earliest)
       return 0;
     if (first_word < stored)
-      fail($sformatf("bench scenario: error of block %0d sent %0.0f cycles after its samples, while its records may not be stored",
-                     update_block, (first_word - sample_end(LANES - 1, 8 * update_block + 7)) / core_period));
+      fail($sformatf("bench scenario: error burst for block %0d sent %0.0f cycles after its samples, while its records may not be stored",
+                     record_block, (first_word - sample_end(LANES - 1, 8 * record_block + 7)) / core_period));
+
+    // no other burst of the slot since
+    used = slot_used_at[(record_block / UPDATE_EVERY) % SLOTS];
+    if (used >= stored)
+      return 0;
+    if (used >= earliest)
+      fail($sformatf("bench scenario: an error burst of slot %0d came while the records of block %0d may not be stored",
+                     (record_block / UPDATE_EVERY) % SLOTS, record_block));
+
+    // the lane still up
     if (span_leave_time[lane][index] < stored + 20 * core_period)
-      fail($sformatf("bench scenario: lane %0d left while records of block %0d were stored", lane, update_block));
+      fail($sformatf("bench scenario: lane %0d left while records of block %0d were stored", lane, record_block));
     if (span_leave_time[lane][index] < first_word - 20 * core_period)
       return 0;
     if (span_leave_time[lane][index] > last_word + (TAP_BOUND + 20) * core_period)
       return 1;
-    fail($sformatf("bench scenario: lane %0d left while the error of block %0d was dispatched", lane, update_block));
+    fail($sformatf("bench scenario: lane %0d left while the error for block %0d was dispatched", lane, record_block));
     return 0;
   endfunction
 
-  // A note for failures of the taps after an error burst that the node had to skip.
+  // A note for failures of the taps after an error burst that the node had to skip or to take for another frame.
   function automatic string early_skip_hint(real at);
-    if (early_skip_at < 0.0 || early_skip_at > at)
-      return "";
-    return {"; ", early_skip_text};
+    string text = "";
+    if (early_skip_at >= 0.0 && early_skip_at <= at)
+      text = {"; ", early_skip_text};
+    if (other_frame_at >= 0.0 && other_frame_at <= at)
+      text = {text, "; ", other_frame_text};
+    return text;
   endfunction
 
   // ---------------------------------------------------------------- receivers
@@ -453,12 +503,17 @@ package tb_reference_pkg;
     receiver_reset(err_receiver);
     search_block = -1;
     adapt_enabled = 0;
+    adapt_step = STEP;
     lanes_enabled = 8'hff;
+    for (int slot = 0; slot < SLOTS; slot++)
+      slot_used_at[slot] = -1.0e18;
     core_off_from = 1.0e18;
     core_on_from = 1.0e18;
     core_reset_at = -1.0;
     early_skip_at = -1.0;
     early_skip_text = "";
+    other_frame_at = -1.0;
+    other_frame_text = "";
     sum_cut_from = 1.0e18;
     err_cut_from = 1.0e18;
     sum_cut_until = 1.0e18;

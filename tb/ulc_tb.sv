@@ -241,6 +241,7 @@ module ulc_tb;
                             input int step = STEP);
     u_ahb.write_ok(ulc_pkg::REG_CTRL, ctrl_value(first, last, adapt, step, lanes));
     adapt_enabled = adapt;
+    adapt_step = step;
     lanes_enabled = lanes;
   endtask
 
@@ -411,6 +412,7 @@ module ulc_tb;
     taps_reset("core reset", asserted);
     core_reset_at = asserted;
     adapt_enabled = 0;
+    adapt_step = STEP_RESET;
   endfunction
 
   // Release the core reset now; words in the first cycle after it are ignored. The lanes in joining join at the
@@ -1480,25 +1482,59 @@ module ulc_tb;
     return "";
   endfunction
 
-  // Read CTRL with hresetn falling offset hclk cycles and phase_ns after the edge that takes the address, low for
-  // width rising edges. A read still waiting when the reset takes hold ends with OKAY and 0, and one served on the
-  // first three edges returns CTRL. Tells whether the read was waiting at the fall and whether it returned 0.
-  task automatic read_cut_by_bus_reset(input int count, input int offset, input int width, input real phase_ns,
-                                       output bit waiting, output bit zero);
+  // Wait at an hclk edge until the edge that will take the next read's address has the given phase against
+  // core_clk. Four hclk periods make 17 core periods, so the edges take four phases a quarter core period apart.
+  task automatic wait_read_phase(input int phase);
+    do
+      @(posedge hclk);
+    while ((int'($floor(($realtime + 2 * HCLK_PERIOD) / HCLK_PERIOD + 0.5))) % 4 != phase);
+  endtask
+
+  // Read CTRL after count core register accesses, with a reset falling delay_ns after the hclk edge that takes the
+  // address. The reset is hresetn, low for width rising edges of hclk, or core_rst_n, low for width core cycles or,
+  // with width 0, until the read has ended. A phase from 0 to 3 places that edge against core_clk. Tells whether the
+  // read was waiting at the fall.
+  task automatic read_cut_by_reset(input bit core, input int count, input real delay_ns, input int width,
+                                   input int phase, output bit waiting);
     core_accesses(count);
+    if (phase >= 0)
+      wait_read_phase(phase);
     fork
       u_ahb.access(0, ulc_pkg::REG_CTRL, '0);
       begin
         repeat (2)
           @(posedge hclk);
-        #(offset * HCLK_PERIOD + phase_ns);
+        #(delay_ns);
         waiting = u_ahb.busy;
-        hresetn = 1'b0;
-        repeat (width)
-          @(posedge hclk);
-        hresetn <= #(DRIVE_DELAY) 1'b1;
+        if (core) begin
+          core_rst_n = 1'b0;
+          core_reset_assert();
+          if (width > 0)
+            #(width * core_period);
+          else begin
+            wait (!u_ahb.busy);
+            #(3 * core_period);
+            @(posedge core_clk);
+            #(0.5 * core_period);
+          end
+          core_reset_release(8'h00);
+        end
+        else begin
+          hresetn = 1'b0;
+          repeat (width)
+            @(posedge hclk);
+          hresetn <= #(DRIVE_DELAY) 1'b1;
+        end
       end
     join
+  endtask
+
+  // Read CTRL with hresetn falling offset hclk cycles and phase_ns after the edge that takes the address, low for
+  // width rising edges. A read still waiting when the reset takes hold ends with OKAY and 0, and one served on the
+  // first three edges returns CTRL. Tells whether the read was waiting at the fall and whether it returned 0.
+  task automatic read_cut_by_bus_reset(input int count, input int offset, input int width, input real phase_ns,
+                                       output bit waiting, output bit zero);
+    read_cut_by_reset(0, count, offset * HCLK_PERIOD + phase_ns, width, -1, waiting);
     if (u_ahb.error)
       fail($sformatf("a CTRL read with hresetn falling %0d cycles after its address phase got ERROR", offset));
     if (u_ahb.read_data != CTRL_RESET && u_ahb.read_data != 32'h0)
@@ -1511,30 +1547,19 @@ module ulc_tb;
       @(posedge hclk);
   endtask
 
+  // A read cut by core_rst_n ends with ERROR, or with OKAY and CTRL's value from before the reset.
+  function automatic void check_core_cut(int count, string cut);
+    if (!u_ahb.error && u_ahb.read_data != CTRL_RESET)
+      fail($sformatf("a CTRL read cut by core_rst_n (%s, after %0d core register accesses) ended with OKAY and 0x%08h%s; it must end with ERROR or return CTRL's 0x%08h",
+                     cut, count, u_ahb.read_data, read_source(u_ahb.read_data), CTRL_RESET));
+  endfunction
+
   // Read CTRL with core_rst_n falling offset core cycles and phase_ns after the hclk edge that takes the address,
-  // held until the read ends. The read ends with ERROR, or with OKAY and CTRL's value from before the reset.
+  // held until the read ends. Every core register holds its reset value once the core side serves the bus again.
   task automatic read_cut_by_core_reset(input int count, input int offset, input real phase_ns, output bit waiting,
                                         output bit refused);
-    core_accesses(count);
-    fork
-      u_ahb.access(0, ulc_pkg::REG_CTRL, '0);
-      begin
-        repeat (2)
-          @(posedge hclk);
-        #(offset * core_period + phase_ns);
-        waiting = u_ahb.busy;
-        core_rst_n = 1'b0;
-        core_reset_assert();
-        wait (!u_ahb.busy);
-        #(3 * core_period);
-        @(posedge core_clk);
-        #(0.5 * core_period);
-        core_reset_release(8'h00);
-      end
-    join
-    if (!u_ahb.error && u_ahb.read_data != CTRL_RESET)
-      fail($sformatf("a CTRL read cut by core_rst_n (falling %0d core cycles after its address phase, after %0d core register accesses) ended with OKAY and 0x%08h%s; it must end with ERROR or return CTRL's 0x%08h",
-                     offset, count, u_ahb.read_data, read_source(u_ahb.read_data), CTRL_RESET));
+    read_cut_by_reset(1, count, offset * core_period + phase_ns, 0, -1, waiting);
+    check_core_cut(count, $sformatf("falling %0d core cycles after its address phase", offset));
     refused = u_ahb.error;
 
     // served again 40 ns after the release, with every core register at its reset value
@@ -1542,15 +1567,8 @@ module ulc_tb;
     u_ahb.expect_read(ulc_pkg::REG_TAP_WI, 32'h0);
   endtask
 
-  // CTRL reads cut by hresetn and by core_rst_n after an odd and an even number of core register accesses. No
-  // chain traffic is sent, and the converter clocks are stopped to keep the run short.
-  task automatic run_reset_read();
-    int counts [2] = '{3, 2};
-    bit waiting;
-    bit outcome;
-    int cut;
-    int zero;
-    int refused;
+  // Reset every domain with no chain traffic and the converter clocks stopped, then release the core and the bus.
+  task automatic quiet_boot();
     core_rst_n = 1'b0;
     hresetn = 1'b0;
     rx_rst_n = '0;
@@ -1568,6 +1586,18 @@ module ulc_tb;
     wait_until(core_released + 45.0);
     u_ahb.expect_read(ulc_pkg::REG_ID, ulc_pkg::ID_VALUE);
     u_ahb.expect_read(ulc_pkg::REG_CTRL, CTRL_RESET);
+  endtask
+
+  // CTRL reads cut by hresetn and by core_rst_n after an odd and an even number of core register accesses. No
+  // chain traffic is sent, and the converter clocks are stopped to keep the run short.
+  task automatic run_reset_read();
+    int counts [2] = '{3, 2};
+    bit waiting;
+    bit outcome;
+    int cut;
+    int zero;
+    int refused;
+    quiet_boot();
 
     // Drop hresetn 0 to 4 hclk cycles after the address phase, low for 2 to 4 edges. Five of the eight reads see
     // the fall within 1 ns of the address phase, where the reset meets the core side's answer.
@@ -1602,22 +1632,77 @@ module ulc_tb;
     u_ahb.expect_read(ulc_pkg::REG_SCRATCH, 32'h0);
   endtask
 
+  // ---------------------------------------------------------------- short core resets against a read
+
+  localparam real SWEEP_STEP_NS = 0.1;
+
+  // CTRL reads cut by core resets of exactly 3 and 4 core cycles after three and after two core register accesses,
+  // the last core read returning TAP_WI. The fall sweeps the first seven core cycles after the hclk edge that takes
+  // the address in steps of SWEEP_STEP_NS, which covers every phase against hclk, and that edge meets core_clk at its
+  // four phases in turn. Each read must end with ERROR, or with OKAY and CTRL's value.
+  task automatic run_short_reset_read();
+    int counts [2] = '{3, 2};
+    int steps = int'($ceil(7 * core_period / SWEEP_STEP_NS));
+    bit waiting;
+    quiet_boot();
+
+    // the bus reset of 2 hclk cycles and the 6 idle cycles that come first in the failing case
+    @(posedge hclk);
+    hresetn <= #(DRIVE_DELAY) 1'b0;
+    repeat (2)
+      @(posedge hclk);
+    hresetn <= #(DRIVE_DELAY) 1'b1;
+    repeat (6)
+      @(posedge hclk);
+
+    // every width and count over the whole sweep
+    for (int width = 3; width <= 4; width++)
+      foreach (counts[index]) begin
+        int okay = 0;
+        int refused = 0;
+        int early = 0;
+        real first_okay = 1.0e18;
+        for (int step = 0; step < steps; step++) begin
+          real delay_ns = step * SWEEP_STEP_NS;
+          wait_until(core_released + 40.0);
+          read_cut_by_reset(1, counts[index], delay_ns, width, step % 4, waiting);
+          check_core_cut(counts[index], $sformatf("falling %0.1f ns after its address phase at core phase %0d, low for %0d core cycles",
+                                                  delay_ns, step % 4, width));
+          if (!waiting)
+            early++;
+          else if (u_ahb.error)
+            refused++;
+          else begin
+            okay++;
+            if (delay_ns < first_okay)
+              first_okay = delay_ns;
+          end
+        end
+        note($sformatf("core resets of %0d cycles, CTRL reads after %0d core register accesses: %0d ERROR, %0d OKAY with CTRL from a fall %0.1f ns after the address phase on, %0d ended before the fall",
+                       width, counts[index], refused, okay, first_okay, early));
+        if (refused == 0 || okay == 0)
+          fail("bench scenario: the sweep did not cross the core side's answer");
+      end
+  endtask
+
   // ---------------------------------------------------------------- errors ahead of their records
 
-  // One-node chain, adaptation on at step 6, no error in frame 0. From block 256 every error burst comes after the
-  // update block before it was started and before its own records are stored, so each is skipped: the slot still
-  // holds the records of the frame before, of the other lap. Frame 2 gives the bursts of lap 0 against records of
-  // lap 1 up to block 568. No tap may change, which the own sums and tap reads show, and STICKY bit 20 is set. last
-  // is cleared in frame 0, so the synthesis is checked for frame 0 and stops at block 256, after the first early
-  // burst.
+  // One-node chain, adaptation on at step 6, no error in frame 0. From block 256 on, each error burst comes between
+  // 220 cycles before and 45 cycles after the last sample of its own block. A burst 10 to 45 cycles after it finds
+  // the slot holding the records of the frame before, of the other lap, and is skipped with STICKY bit 20. A burst 60
+  // to 220 cycles before it comes before the update block before it is started, so it is a late burst of the same
+  // block of the frame before and updates the taps from the records stored then. Frame 2 repeats both against the
+  // records of frame 1 up to block 568. The own sums and tap reads check every tap. last is cleared in frame 0, so
+  // the synthesis is checked for frame 0 and stops at block 256, before the first update takes effect.
   task automatic run_early_errors();
     int lanes [4] = '{0, 3, 5, 7};
+    int halves = (FRAME_BLOCKS + 64) / UPDATE_EVERY / 2;
     cpx_t value_read;
     u_syn.skip_at = 8 * ONENODE_OWN_BLOCKS;
     bring_up(1, 1, 1, 0.0, NEVER, 8'hff, 6);
-    u_errors.early_offsets = '{10, -220, 40, -120, 25, -60, 45, -180};
-    u_errors.early_next = FRAME_BLOCKS;
-    u_errors.early_until = 2 * FRAME_BLOCKS + 64;
+    u_errors.timed_offsets = '{10, -220, 40, -120, 25, -60, 45, -180};
+    u_errors.timed_next = FRAME_BLOCKS;
+    u_errors.timed_until = 2 * FRAME_BLOCKS + 64;
 
     wait_block(200);
     write_ctrl(1, 0, 1, 8'hff, 6);
@@ -1626,7 +1711,7 @@ module ulc_tb;
     expect_status(32'h0000_0dff, 32'h0000_0fff, "one-node chain, every lane up, sum_in in sync, err_in waiting for a flag");
     expect_sticky(32'h0, STICKY_ALL, "no error burst in frame 0");
 
-    // the flagged burst of block 256, 10 cycles after its last sample
+    // the flagged burst of block 256, 10 cycles after its last sample, then block 264 with the records of block 8
     wait_block(FRAME_BLOCKS + 3);
     expect_sticky(32'h0010_0000, STICKY_ALL, "the error burst of block 256 skipped, since it came before its records");
     u_ahb.write_ok(ulc_pkg::REG_STICKY, 32'h0010_0000);
@@ -1634,24 +1719,95 @@ module ulc_tb;
       read_tap(lanes[index], 2 * index, 0, value_read);
       read_tap(lanes[index], 2 * index + 1, 1, value_read);
     end
-    note("taps at their reset values after the error burst of block 256");
+    note("taps as expected after the skipped burst of block 256 and the burst of block 264, taken for block 8");
 
-    // every later burst ahead of its records too, in frame 1 and at the start of frame 2
+    // the later bursts of frame 1 and those at the start of frame 2
     for (int frame = 1; frame < 3; frame++) begin
       wait_block(frame == 1 ? 2 * FRAME_BLOCKS - 40 : 2 * FRAME_BLOCKS + 58);
       foreach (lanes[index]) begin
         read_tap(lanes[index], 4 * index + frame, 0, value_read);
-        read_tap(lanes[index], 4 * index + frame + 8, 1, value_read);
+        read_tap(lanes[index], (4 * index + frame + 8) % SUBBANDS, 1, value_read);
       end
       expect_sticky(32'h0010_0000, STICKY_ALL, "updates skipped and nothing else");
-      note($sformatf("frame %0d: %0d error bursts ahead of their records, taps at their reset values", frame,
-                     u_errors.early_bursts));
+      note($sformatf("frame %0d: %0d error bursts skipped ahead of their records, %0d taken for the frame before", frame,
+                     u_errors.early_bursts, u_errors.other_frame_bursts));
     end
     expect_status(32'h0000_07ff, 32'h0000_0fff, "first in effect, last not, every lane up, both receivers in sync");
-    if (u_errors.early_bursts != (FRAME_BLOCKS + 64) / UPDATE_EVERY || event_count != 1)
-      fail($sformatf("%0d early error bursts and %0d tap events", u_errors.early_bursts, event_count));
+    if (u_errors.early_bursts != halves || u_errors.other_frame_bursts != halves || event_count != halves + 1)
+      fail($sformatf("%0d error bursts skipped, %0d taken for the frame before and %0d tap events, where %0d, %0d and %0d are due",
+                     u_errors.early_bursts, u_errors.other_frame_bursts, event_count, halves, halves, halves + 1));
     if (u_syn.skipped != 8 || u_syn.next_index != 8 * ONENODE_OWN_BLOCKS)
       fail($sformatf("%0d syn_out samples of block 255 and %0d in all", u_syn.skipped, u_syn.next_index));
+  endtask
+
+  // ---------------------------------------------------------------- errors at the late end of the window
+
+  localparam int LATE_FIRST = 8640;
+  localparam int LATE_SECOND = 8780;
+
+  // Every lane's taps must have left their reset values in the reference, so that the sums and reads check an update.
+  function automatic void expect_updated(string why);
+    for (int lane = 0; lane < LANES; lane++) begin
+      bit moved = 0;
+      for (int subband = 0; subband < SUBBANDS; subband++)
+        moved |= tap_now(lane, subband, 0) != reset_taps().w0 || tap_now(lane, subband, 1) != reset_taps().w1;
+      if (!moved)
+        fail($sformatf("bench scenario: the reference leaves lane %0d at its reset taps %s", lane, why));
+    end
+  endfunction
+
+  // One-node chain with adaptation at step 6 and no error burst before the flagged burst of update block 0, which
+  // comes LATE_FIRST cycles after the last sample of block 0, between the 8 us error delay with the record latency
+  // and the start of block 255. The bursts of blocks 8 to 248 follow back to back from 216 cycles after the last
+  // sample of block 255, where they would stand if the frame's 32 bursts started 200 cycles after it, so the burst of
+  // block 8 comes about 8,760 cycles after its block. The burst of block 256 comes LATE_SECOND cycles after its
+  // block. Every burst must update every lane from the records of its own block, with STICKY bit 20 clear, which the
+  // own sums and tap reads check. last stays clear, because the synthesis vectors hold the reset taps.
+  task automatic run_late_errors();
+    real train = block_end(FRAME_BLOCKS - 1) + (200 + SUBBANDS) * core_period;
+    cpx_t value_read;
+    bring_up(1, 0, 1, 0.0, NEVER, 8'hff, 6);
+    u_errors.timed_offsets = '{LATE_FIRST};
+    for (int slot = 1; slot < SLOTS; slot++)
+      u_errors.timed_offsets.push_back(int'($floor((train - block_end(UPDATE_EVERY * slot)) / core_period)));
+    u_errors.timed_offsets.push_back(LATE_SECOND);
+    u_errors.timed_next = 0;
+    u_errors.timed_until = FRAME_BLOCKS + UPDATE_EVERY;
+    for (int subband = 0; subband < SUBBANDS; subband++)
+      if (error_of(0, subband) == 0 || error_of(UPDATE_EVERY, subband) == 0 || error_of(FRAME_BLOCKS, subband) == 0)
+        fail($sformatf("bench scenario: a zero error word in subband %0d of a late burst", subband));
+
+    // the first burst of the stream
+    wait_block(200);
+    expect_status(32'h0000_05ff, 32'h0000_0fff, "one-node chain, every lane up, sum_in in sync, err_in waiting for a flag");
+    wait_until(block_end(0) + (LATE_FIRST + SUBBANDS + 40) * core_period);
+    if (u_errors.bursts != 1 || event_count != 2)
+      fail($sformatf("bench scenario: %0d error bursts and %0d tap events after the burst of block 0", u_errors.bursts,
+                     event_count));
+    expect_updated("after the burst of block 0");
+    note($sformatf("the burst of block 0, %0d cycles after its block, updates every lane", LATE_FIRST));
+    expect_sticky(32'h0, STICKY_ALL, $sformatf("the burst of block 0, %0d cycles after its block, taken", LATE_FIRST));
+
+    // the rest of frame 0 back to back
+    wait_block(FRAME_BLOCKS + 24);
+    expect_status(32'h0000_07ff, 32'h0000_0fff, "first in effect, every lane up, both receivers in sync");
+    expect_sticky(32'h0, STICKY_ALL, "every burst of frame 0 taken");
+    if (u_errors.bursts != SLOTS || event_count != SLOTS + 1)
+      fail($sformatf("bench scenario: %0d error bursts and %0d tap events in frame 0", u_errors.bursts, event_count));
+    for (int lane = 0; lane < LANES; lane++)
+      read_tap(lane, 2 * lane + 1, lane % 2, value_read);
+    note($sformatf("the %0d bursts of frame 0 updated every lane, the burst of block 8 %0.0f cycles after its block",
+                   SLOTS, (train - block_end(UPDATE_EVERY)) / core_period));
+
+    // the flagged burst of block 256
+    wait_until(block_end(FRAME_BLOCKS) + (LATE_SECOND + SUBBANDS + 40) * core_period);
+    if (u_errors.bursts != SLOTS + 1 || event_count != SLOTS + 2)
+      fail($sformatf("bench scenario: %0d error bursts and %0d tap events after the burst of block 256", u_errors.bursts,
+                     event_count));
+    expect_sticky(32'h0, STICKY_ALL, $sformatf("the burst of block 256, %0d cycles after its block, taken", LATE_SECOND));
+    wait_block(2 * FRAME_BLOCKS + 4);
+    read_tap(3, 6, 0, value_read);
+    expect_status(32'h0000_07ff, 32'h0000_0fff, "first in effect, every lane up, both receivers in sync");
   endtask
 
   // ---------------------------------------------------------------- stale local sums with no lane joined
@@ -1738,7 +1894,9 @@ module ulc_tb;
       "lane_reset": limit_ns = block_end(2 * FRAME_BLOCKS + 50);
       "lanes_joined": limit_ns = block_end(2 * FRAME_BLOCKS + 60);
       "reset_read": limit_ns = 10000.0;
+      "short_reset_read": limit_ns = 200000.0;
       "early_errors": limit_ns = block_end(2 * FRAME_BLOCKS + 100);
+      "late_errors": limit_ns = block_end(2 * FRAME_BLOCKS + 40);
       "idle_lap": limit_ns = block_end(FRAME_BLOCKS + 60);
       default: fail($sformatf("unknown test %s", name));
     endcase
@@ -1757,7 +1915,9 @@ module ulc_tb;
       "lane_reset": run_lane_reset();
       "lanes_joined": run_lanes_joined();
       "reset_read": run_reset_read();
+      "short_reset_read": run_short_reset_read();
       "early_errors": run_early_errors();
+      "late_errors": run_late_errors();
       "idle_lap": run_idle_lap();
       default: ;
     endcase
@@ -1767,7 +1927,7 @@ module ulc_tb;
                    status_either));
     note($sformatf("%0d forwarded and %0d own sums, %0d err_out words, %0d syn_out samples, %0d tap events checked",
                    u_sums.forwarded_words, u_sums.own_words, u_err_out.words, u_syn.checked, event_count));
-    if (u_sums.bursts < 32 && name != "reset_read")
+    if (u_sums.bursts < 32 && name != "reset_read" && name != "short_reset_read")
       fail($sformatf("only %0d sum_out bursts in the run", u_sums.bursts));
     if (name == "workload") begin
       $display("FIGURE sums_per_kcycle %0.2f", u_sums.rate());

@@ -184,7 +184,7 @@ SIGNOFF_FLAGS ?=
 signoff-lane: $(LANE)/final.gds $(LANE)/synth/synth.v
 	signoff run signoff/ulc_lane.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/ulc_lane
 
-# Release 1.6: build both levels from RTL to GDS with their hand-off views, then sign off the lane and the top, the
+# Build both levels from RTL to GDS with their hand-off views, then sign off the lane and the top, the
 # top after the lane, whose report it reads, beside the project's own checks. Every step runs even when an earlier one
 # fails, and the target fails at the end if any did.
 OWN_STEPS := check-sources lane-reports top-reports check-floorplan check-floorplan-top check-fourstate \
@@ -223,7 +223,9 @@ SOURCES_LANE_SUMS := eco/release_1.3.sha256
 # Files that a later reviewed change may alter, each with its reason. Release 1.6 repairs three faults of the top
 # (review rows V1 to V3): the register handshake (top_ahb), the history store's lap (top_hist) and the block count of
 # both lap windows (top_sched, top_chain, ulc_top). Its bench gains the runs reset_read, early_errors and idle_lap, and
-# its reference follows the repaired lap windows.
+# its reference follows the repaired lap windows. Release 1.7 repairs two more (review rows V4 and V5): the handshake's
+# reset (top_ahb, ulc_top) and the history store's error window (top_hist). Its bench gains the runs short_reset_read
+# and late_errors, and its reference follows the new window.
 SOURCES_ALLOWED := rtl/top_ahb.sv rtl/top_hist.sv rtl/top_sched.sv rtl/top_chain.sv rtl/ulc_top.sv \
 	tb/ulc_tb.sv tb/tb_pkg.sv tb/tb_reference_pkg.sv tb/tb_upstream.sv tb/tb_error_source.sv tb/tb_sum_checker.sv \
 	tb/README.rst

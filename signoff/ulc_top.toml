@@ -78,7 +78,7 @@ reason = "reset pins of the hardened lanes, each synchronized inside the lane in
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_ahb.request", "u_ahb.acknowledge", "u_ahb.armed"]
-reason = "register handshake between hclk and core_clk, each way through two flops; armed tells hclk that the core side has not been reset since it last armed"
+reason = "register handshake between hclk and core_clk, each way through two flops; armed tells hclk that the core side has not been reset since it last armed, and the stretched core reset holds it low for at least 16 core cycles, so hclk sees every legal core reset"
 
 [[crossing]]
 scheme = "qualified"
@@ -97,12 +97,13 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and the chains are stitched after placement"
 
-# The runs of release 1.6's repairs, beside the twelve of design.json's bench, for the coverage and mutants checks
+# The runs of the repairs of releases 1.6 and 1.7, beside the twelve of design.json's bench, for the coverage and
+# mutants checks
 [[extra_bench]]
 top = "ulc_tb"
 files = ["tb/models/fakeram7_2048x39.sv", "tb/models/fakeram_256x128.sv", "tb/models/fakeram7_128x64.sv", "tb/tb_pkg.sv", "tb/tb_reference_pkg.sv", "tb/tb_converter.sv", "tb/tb_upstream.sv", "tb/tb_error_source.sv", "tb/tb_sum_checker.sv", "tb/tb_error_checker.sv", "tb/tb_syn_checker.sv", "tb/tb_ahb_master.sv", "tb/ulc_tb.sv"]
 timescale = "1ns/1ps"
-plusargs = ["+test=reset_read", "+test=early_errors", "+test=idle_lap"]
+plusargs = ["+test=reset_read", "+test=early_errors", "+test=idle_lap", "+test=short_reset_read", "+test=late_errors"]
 
 # Coverage points that no input reaches
 

@@ -781,9 +781,10 @@ fix in the RTL of the top and the run of the testbench that fails on release
      - The core side of the handshake takes the stretched core reset, so
        armed stays low for at least 16 core cycles (specification and plan,
        Crossings, and interface specification, Where requests meet).
-     - ``test=short_reset_read``: core resets of 3 and 4 core cycles at
-       every phase against hclk, 0 to 6 core cycles after the read's address
-       phase, after odd and even access counts.
+     - ``test=short_reset_read``: core resets of 3 and 4 core cycles
+       falling 0 to 6.5 ns after the read's address phase in 0.1 ns steps,
+       at the four phases of core_clk that the testbench's clocks give
+       against hclk, after odd and even access counts.
    * - V5
      - The window of V2 reached to the update block after w, so a burst
        counted as early from eight blocks before its own, and one of a frame
@@ -795,7 +796,7 @@ fix in the RTL of the top and the run of the testbench that fails on release
        block n+255 starts (specification and plan, History store).
        ``test=early_errors`` takes its bursts that come before block n-1
        starts as bursts of a frame earlier.
-     - ``test=late_errors``: the first burst of the stream comes between
-       8,622 cycles and the late end after its block, and a frame's bursts
-       come back to back from 200 cycles after its last block. Every lane
-       takes the update.
+     - ``test=late_errors``: the first burst of the stream comes 8,640
+       cycles after its block, a frame's bursts come back to back from 200
+       cycles after its last block, and block 256's comes 8,780 cycles after
+       it. Every lane takes the update.

@@ -202,3 +202,21 @@ failure on the second; with ``REPAIR_RELEASE=HEAD`` it failed on all three, as
 it must. ``make check-sources`` lists the five RTL files and the bench's
 changed files as allowed to differ from release 1.4's patched copy. The lane's
 sources are unchanged.
+
+Two cases that release 1.6 left wrong at the top's ports changed the RTL of
+the top again, each with a bench run that fails on release 1.6 (review rows
+V4 and V5, commit ``69d0df1``):
+
+==================== ==================================== ==================================================
+File                 Change                               Failing run on release 1.6 (commit ``60ee064``)
+==================== ==================================== ==================================================
+``top_ahb.sv``,      the handshake's core side takes the  ``test=short_reset_read``: a CTRL read cut by a
+``ulc_top.sv``       stretched core reset                 3-cycle core reset ends with OKAY and 0x00001234,
+                                                          TAP_WI's value
+``top_hist.sv``      the error window's top at the block  ``test=late_errors``: the first burst, 8,640 cycles
+                     after w, so the window runs from     after its block, is skipped and sets STICKY bit 20
+                     w - 254 to w + 1
+==================== ==================================== ==================================================
+
+``make check-sources`` already lists these files as allowed to differ from
+release 1.4's patched copy, and the lane's sources are unchanged.

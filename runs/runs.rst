@@ -315,6 +315,20 @@ make-signoff-7      both  release 1.6,     +10.4  0       +10.1 105      0     7
                           from a clean                                         buffers
                           clone with the
                           release bars
+top17-1             top   global route of  +7.4   0       --    319      --    --           release_1.7.rst
+                          release 1.7's
+                          RTL on 1.6's
+                          flow; stopped
+tA-1                top   global route,    +19.4  0       --    102      --    --           release_1.7.rst
+                          corners at 35%
+                          in placement
+top17-2             top   routed to final  +10.1  0       +10.2 102      0     1,038 hold   release_1.7.rst
+                          with tA-1's                                          buffers
+                          flow
+make-signoff-8      both  clean clone of   --     --      --    --       --    --           release_1.7.rst
+                          b0ff6da; stopped
+                          in the top's
+                          detailed route
 =================== ===== ================ ====== ======= ===== ======== ===== ============ ================
 
 The RTL was frozen at commit ``384edf9``, after runs lane-signoff-3 and the

@@ -1,0 +1,147 @@
+Release 1.7
+===========
+
+Release 1.7 repairs two cases that release 1.6 left wrong at the top's ports
+(review rows V4 and V5) and builds the top again from its RTL. The lane is
+release 1.3's and is not rebuilt differently. The RTL change is commit
+``69d0df1``, the placement change ``a5a2389``, and the testbench and its make
+target follow in ``5fe27b2`` and ``4ba5f13``. Commit ``b0ff6da`` holds the
+configuration that the sign-off below ran with.
+
+Repairs
+-------
+
+The handshake's core side took the unstretched core reset, so a core reset of
+3 or 4 core cycles held ``armed`` low for as long, and hclk could miss it. A
+CTRL read that waited at the reset then took the cleared acknowledge as its
+answer. The core side now takes the stretched copy that the lanes and the
+hclk side already take, so ``armed`` stays low for at least 16 core cycles.
+No flop is added.
+
+The history store's error window reached to the update block after the block
+count w, so a burst of a frame earlier was paired only until block n+248
+started, 8,578 core cycles after its block. That is below the 8 us error delay
+with the record latency added (8,622 cycles). The window's top is now the
+block after w, and a burst is paired until block n+255 starts.
+
+==================== ============================================= ==================================================
+Run                  What it checks                                First failure on release 1.6 (``60ee064``)
+==================== ============================================= ==================================================
+``short_reset_read`` 264 CTRL reads cut by core resets of exactly  OKAY and 0x00001234, TAP_WI's value, for a 3-cycle
+                     3 and 4 core cycles, falls 0 to 6.5 ns after  reset falling 1.5 ns after the address phase
+                     the address phase in 0.1 ns steps at four
+                     phases of core_clk against hclk, after 3 and
+                     2 core register accesses
+``late_errors``      the first burst of the stream 8,640 cycles    STICKY bit 20 set by the burst of block 0, 8,640
+                     after its block, a frame's bursts back to     cycles after its block
+                     back from 200 cycles after its last block
+                     (block 8 at 8,759 cycles), and block 256 at
+                     8,780 cycles; every lane must update
+==================== ============================================= ==================================================
+
+On the current RTL ``short_reset_read`` ends with 189 ERROR and 75 OKAY with
+CTRL's value. ``early_errors`` keeps its stimulus. Its bursts 10 to 45 cycles
+after their block are still skipped with STICKY bit 20, and those 60 to 220
+cycles before their block now come before block n-1 starts, so they are taken
+for the frame before and update the taps from its records (20 skipped, 20
+taken, 21 tap events). As written for release 1.6 the run failed on the new
+window, since it expected those bursts to be skipped. ``make sim-repairs``
+passes: each of the five repair runs passes on ``rtl/`` and fails on the
+release before its repair. With ``REPAIR_SETS=HEAD:short_reset_read`` it
+failed, as it must.
+
+Placement at the spine's corners
+--------------------------------
+
+Run top17-1 laid out release 1.7's RTL on release 1.6's flow. Synthesis gave
+264 fewer cells (41,645 against 41,909), spread over most cell kinds, and the
+placer packed the band's foot at the spine's east edge. The global route
+overflowed by 319 tracks on 265 edges, 306 of them in the north band, and the
+stage stopped at its guard of 120:
+
+.. code-block:: text
+
+   global_route: overflow of 319 tracks on 265 gcell edges, 306 on 258 in the north band
+   Error: global_route.tcl, 159 global_route: 319 tracks overflow on 265 gcell edges, over the limit of 120
+
+The congestion report put the overflow on horizontal edges from x 350 to
+380 um and y 210 to 240 um. Counting the placed cells in 20 x 6 um bins over
+the band's lowest 24 um gave 300 to 540 cells a bin at that corner, against
+100 to 300 in release 1.6's global-route database. Every net from the band
+over lane 4 to the spine's logic below the band turns in those gcells, and
+the cells placed there took the tracks that the turns need.
+
+The flow now holds a box 12 um either side of each spine edge and 9 um high
+at the band's foot to 35% density during global placement and removes it
+before legalization (run tA-1 in a worktree, then top17-2 in the checkout).
+
+==================== ============== ============ =========== ========== ============
+Run                  Overflow       North band   Setup SS    Setup SS   Router
+                                                 after GR    routed     violations
+                                                 repair
+==================== ============== ============ =========== ========== ============
+make-signoff-7 (1.6) 105 on 92      90 on 84     +18.4 ps    +10.4 ps   0
+top17-1              319 on 265     306 on 258   +7.4 ps     --         --
+top17-2              102 on 87      87 on 79     +19.4 ps    +17.7 ps   0
+==================== ============== ============ =========== ========== ============
+
+The remaining overflow lies in the gcell row at 210.90 to 211.47 um, which is
+mostly inside the lanes and has 11 tracks, at both corners. The row
+``top_global_route`` stays in ``signoff/pending``.
+
+Figures
+-------
+
+The layout of run top17-2 (commit ``a5a2389``, the same RTL and flow as
+``b0ff6da``) gives these figures by the project's own reports
+(``make top-reports``, ``make hold-classes-top``, ``make check-spares``) and
+by trial so17-trial, a run of ``signoff`` on the top with every check but
+those that need the lane's report, the netlists' simulation and the decks.
+
+======================== ======================= =======================
+Figure                   Release 1.6             Release 1.7
+======================== ======================= =======================
+Top cells, placed        52,270                  50,752
+Top cell area            8,467.6 um^2            8,350.0 um^2
+Synthesized cells        41,890                  41,626
+Hold buffers (classes)   721                     1,038
+Wire length              787,222 um              712,009 um
+Setup, func SS           +10.35 ps               +10.11 ps
+Hold, all modes          +10.08 ps               +10.22 ps
+Flat func SS / TT / FF   +10.0 / +188.7 /        +10.0 / +202.2 /
+setup                    +227.4 ps               +254.7 ps
+Flat func hold, worst    +9.3 ps FF              +9.3 ps FF
+core_clk insertion       458.3 / 286.9 ps        486.9 / 305.9 ps
+core_clk skew            74.2 / 61.4 ps          75.7 / 61.6 ps
+SRAM clock lead, SS      80.1 to 143.7 ps        76.5 to 119.8 ps
+Converter spread, SS     4.7 ps                  4.8 ps
+Power, TT workload       216.63 mW               216.49 mW
+Static IR drop, top      1.48%                   1.47%
+======================== ======================= =======================
+
+Sign-off
+--------
+
+A clean-clone ``make signoff`` of ``b0ff6da`` (run make-signoff-8) started at
+14:27:01 UTC and was stopped at 14:32 in the top's detailed route, because it
+could not end within the working session. The levels were then signed off on
+the checkout build of top17-2 with ``make signoff-lane`` and then
+``make signoff-top``, both with ``SIGNOFF_FLAGS=--release`` (runs so17-lane
+and so17-top). Their outcome is in the README. The project's own checks ran on
+the same build at 10:02 to 10:12 UTC, before the testbench commit, and
+``make sim-repairs`` after it. ``make check-sources`` and
+``make sim-lanes-joined-mutants`` were not run for release 1.7, and no clean
+clone has given SIGNOFF PASS for it.
+
+Not checked
+-----------
+
+- The testbench's hclk and core_clk periods are in the exact ratio 4 to 17,
+  so core_clk meets hclk at four phases only. ``short_reset_read`` found the
+  fault on release 1.6 only after 3 accesses with a 3-cycle reset at one of
+  them.
+- ``late_errors`` runs with ``first`` alone, since the synthesis checker's
+  vectors assume the reset taps.
+- No run sends a burst after block n+255 starts, which the reference pairs
+  with block n+256.
+- The higher hold-buffer count (1,038 against 721) was not traced.

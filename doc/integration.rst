@@ -11,11 +11,30 @@ AHB fabric on its north edge. These notes give what you need for that. The
 ports and registers are specified in the interface specification, and the
 function, clocks and floorplan in the specification and plan.
 
-These notes describe release 1.6 (commit ``60ee064``). Its lane is
+These notes describe release 1.7 (commit ``b0ff6da``). Its lane is
 release 1.3's, and the lane's routed DEF and netlist equal release 1.3's byte
-for byte. Its top was built again from RTL that repairs three faults of
-release 1.5, each of which gave wrong data at the ports with no flag (review
-rows V1 to V3 of the design review):
+for byte. Its top was built again from RTL that repairs two cases that
+release 1.6 left wrong at the ports (review rows V4 and V5):
+
+- A core register read cut by a core reset of 3 or 4 core cycles no longer
+  returns the data of the previous core register read, since the register
+  handshake takes the stretched core reset (section Resets).
+- An error burst is paired with its records until block n+255 starts, about
+  8,820 core cycles after its block, where release 1.6 stopped at 8,578
+  cycles, below the 8 us error delay with the record latency added. A burst
+  that comes before block n-1 starts is taken for the frame before.
+
+Release 1.7 has no clean-clone ``make signoff``. Its layout figures below
+are those of release 1.6 (make-signoff-7), which each table names, unless a
+table names run top17-2, the checkout build of release 1.7. Against release
+1.6 the top holds 50,752 cells of 8,350.0 um^2 (52,270 of 8,467.6), 1,038 of
+them hold buffers (721), its global route ends 102 tracks over the reserve
+(105), its core_clk insertion is 486.9 ps at SS (458.3), and its power at TT
+is 216.49 mW (216.63), by the project's own reports on top17-2 and a trial
+sign-off of the top on it.
+
+Release 1.6 repaired three faults of release 1.5, each of which gave wrong
+data at the ports with no flag (review rows V1 to V3):
 
 - A core register read that a reset cuts short no longer returns the data of
   the previous core register read (section Resets).
@@ -29,8 +48,8 @@ rows V1 to V3 of the design review):
   term and sets STICKY bit 16 (section Lane enables after a core reset).
 
 The top's outline, floorplan, power grid and port budgets are release 1.5's.
-The rebuilt top holds 52,270 cells, 721 of them hold buffers, against 51,513
-and 822 in release 1.5 (section Estimates), and the pin placer chose new places
+Release 1.6's rebuilt top held 52,270 cells, 721 of them hold buffers, against
+51,513 and 822 in release 1.5 (section Estimates), and the pin placer chose new places
 within their regions for pins of the west, east and north edges (section
 Pins).
 
@@ -90,6 +109,11 @@ or on the SRAM powers assumed in section Power.
      - make-signoff-7
      - Top built from RTL with three repairs at its ports (review rows V1 to
        V3), on release 1.3's lane
+   * - 1.7
+     - ``b0ff6da``
+     - top17-2, so17-lane, so17-top
+     - Top built from RTL with two repairs at its ports (review rows V4 and
+       V5), on release 1.3's lane; no clean-clone sign-off
 
 
 Outline and floorplan
@@ -935,15 +959,12 @@ Limitations and open items
   must merge the real memories, with the same outline and pins, and time the
   block again with their real views. The top's DRC took each SRAM as its LEF
   pins.
-- The top's global route ends 105 tracks over the router's reserve on 92
-  gcell edges, 90 tracks of them on 84 edges in the north band
-  (make-signoff-7), against 80 tracks on 66 edges in release 1.5
-  (make-signoff-6). Detailed routing ends with no violation.
-- The top holds 52,270 cells of 8,467.6 um^2 (make-signoff-7), 49 cells more
-  than release 1.2's 52,221, although their area stays below release 1.2's
-  8,470.2 um^2 (make-signoff-3).
-- The top's power at TT on the workload is 216.63 mW (make-signoff-7,
-  estimate), 0.45 mW over release 1.3's 216.18 mW (make-signoff-4).
+- The top's global route ends 102 tracks over the router's reserve on 87
+  gcell edges, 87 tracks of them on 79 edges in the north band (top17-2),
+  against 105 tracks on 92 edges in release 1.6 (make-signoff-7). Detailed
+  routing ends with no violation.
+- The top's power at TT on the workload is 216.49 mW (top17-2, estimate),
+  0.31 mW over release 1.3's 216.18 mW (make-signoff-4).
 - The top's IR drop assumes the supply at every M7 strap, not the chip's bumps
   and grid.
 - The shipped top was timed flat across the lanes and the top in both modes at

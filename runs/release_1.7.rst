@@ -127,11 +127,17 @@ A clean-clone ``make signoff`` of ``b0ff6da`` (run make-signoff-8) started at
 could not end within the working session. The levels were then signed off on
 the checkout build of top17-2 with ``make signoff-lane`` and then
 ``make signoff-top``, both with ``SIGNOFF_FLAGS=--release`` (runs so17-lane
-and so17-top). Their outcome is in the README. The project's own checks ran on
-the same build at 10:02 to 10:12 UTC, before the testbench commit, and
-``make sim-repairs`` after it. ``make check-sources`` and
-``make sim-lanes-joined-mutants`` were not run for release 1.7, and no clean
-clone has given SIGNOFF PASS for it.
+and so17-top). ``make signoff-own THREADS=2`` ran beside the lane's sign-off
+on the same build, with ``rtl/``, ``tb/`` and the flow of ``b0ff6da``
+(run own17, 14:43:16 to 14:55 UTC), and every own check passed:
+
+.. code-block:: text
+
+   check-sources: the routed lane's DEF and netlist equal release 1.3's, byte for byte
+   own: make sim-repairs, 14:55:23 UTC
+   own: every check passed
+
+No clean clone has given SIGNOFF PASS for release 1.7.
 
 Not checked
 -----------

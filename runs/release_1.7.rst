@@ -137,7 +137,20 @@ on the same build, with ``rtl/``, ``tb/`` and the flow of ``b0ff6da``
    own: make sim-repairs, 14:55:23 UTC
    own: every check passed
 
-No clean clone has given SIGNOFF PASS for release 1.7.
+Run so17-lane, ``make signoff-lane SIGNOFF_JOBS=13 SIGNOFF_FLAGS=--release``
+from 14:32:46 to 15:25:38 UTC, gave SIGNOFF PASS for the lane:
+
+.. code-block:: text
+
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS ulc_lane: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+
+The top's whole run would have ended after the session, since its DRC and
+mutants took about an hour each in make-signoff-7. Its checks were therefore
+split at 15:25 UTC into three runs with their own output folders and the
+normal bars, since ``signoff`` runs a release only whole: every check but the
+DRC and the mutants (so17-top-a), the DRC (so17-top-drc) and the mutants
+(so17-top-mut). No clean clone has given SIGNOFF PASS for release 1.7.
 
 Not checked
 -----------

@@ -150,7 +150,15 @@ mutants took about an hour each in make-signoff-7. Its checks were therefore
 split at 15:25 UTC into three runs with their own output folders and the
 normal bars, since ``signoff`` runs a release only whole: every check but the
 DRC and the mutants (so17-top-a), the DRC (so17-top-drc) and the mutants
-(so17-top-mut). No clean clone has given SIGNOFF PASS for release 1.7.
+(so17-top-mut). By 15:59 UTC, when the session's time ran out, so17-top-a had
+passed lock, design, size, structure, crossings, placement, grid and LVS, and
+so17-top-drc and so17-top-mut had not ended. With trial so17-trial, which
+passed bench, routing, macros, power, IR, corners, parasitics, slack, clocks,
+electrical, SDC, constrained and exceptions on the same layout, the top's
+coverage, mutants, gate-level simulation, equivalence and RTL match, DRC,
+levels, goals and record checks remain unjudged for release 1.7. The
+project's own ``make eq-final`` proved both routed netlists equal to the RTL.
+No clean clone has given SIGNOFF PASS for release 1.7.
 
 Not checked
 -----------

@@ -329,6 +329,16 @@ make-signoff-8      both  clean clone of   --     --      --    --       --    -
                           b0ff6da; stopped
                           in the top's
                           detailed route
+so17-trial          top   signoff, 18      +10.1  0       +10.2 --       0     8,350 um2    release_1.7.rst
+                          checks on
+                          top17-2
+so17-lane           lane  signoff under    +13.2  0       +9.1  --       0     6,383 um2    release_1.7.rst
+                          the release
+                          bars, PASS
+so17-top-a          top   signoff split    --     --      --    --       --    --           release_1.7.rst
+                          for time; 8
+                          checks passed,
+                          unfinished
 =================== ===== ================ ====== ======= ===== ======== ===== ============ ================
 
 The RTL was frozen at commit ``384edf9``, after runs lane-signoff-3 and the

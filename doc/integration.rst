@@ -111,7 +111,7 @@ or on the SRAM powers assumed in section Power.
        V3), on release 1.3's lane
    * - 1.7
      - ``b0ff6da``
-     - top17-2, so17-lane, so17-top
+     - top17-2, so17-lane, so17-top-a
      - Top built from RTL with two repairs at its ports (review rows V4 and
        V5), on release 1.3's lane; no clean-clone sign-off
 

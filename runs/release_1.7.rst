@@ -127,7 +127,7 @@ A clean-clone ``make signoff`` of ``b0ff6da`` (run make-signoff-8) started at
 could not end within the working session. The levels were then signed off on
 the checkout build of top17-2 with ``make signoff-lane`` and then
 ``make signoff-top``, both with ``SIGNOFF_FLAGS=--release`` (runs so17-lane
-and so17-top). ``make signoff-own THREADS=2`` ran beside the lane's sign-off
+and so17-top-a). ``make signoff-own THREADS=2`` ran beside the lane's sign-off
 on the same build, with ``rtl/``, ``tb/`` and the flow of ``b0ff6da``
 (run own17, 14:43:16 to 14:55 UTC), and every own check passed:
 

@@ -160,6 +160,36 @@ levels, goals and record checks remain unjudged for release 1.7. The
 project's own ``make eq-final`` proved both routed netlists equal to the RTL.
 No clean clone has given SIGNOFF PASS for release 1.7.
 
+Hold buffers and the clock tree
+-------------------------------
+
+The hold classes (``make hold-classes-top``) of the routed tops of
+make-signoff-7 (release 1.6) and top17-2 were compared buffer by buffer, with
+each buffer's worst hold path, and the tree stage's logs were read.
+
+- The rise lies in the class "registers, core_clk", 519 buffers against 200.
+  Of these, 227 sit between the history store's per-lane head and record
+  registers (``u_hist.g_lane[*].head`` to ``rec``) and 148 between the record
+  and stage-4 registers (``rec`` to ``e4_rec``), against 25 and 11. Their
+  capture clock arrives on average 67.9 and 54.5 ps after their launch clock,
+  against 46.4 and 43.3 ps. These paths have no logic, so that extra skew is
+  met by buffers alone. The input and output port classes rose by 58 and 40,
+  while the SRAM classes fell from 135 to 31.
+- The record registers of lanes 0, 1 and 3 were placed just above the
+  history SRAMs' tops (168.9 um) on the spine's west side, at median y 174 to
+  176 um, against medians of 25, 212 and 167 um in release 1.6, while their
+  head registers stayed spread along the SRAM columns (medians 35 to 126 um).
+  The two ends of those paths therefore sit under different branches of the
+  tree.
+- The core_clk tree has the same 12,084 sinks, with 663 buffers against 727,
+  536 leaf buffers against 580, and paths 4 to 12 levels deep against 4 to 11.
+  At the tree stage core_clk's insertion at SS is 440.4 ps against 420.7 ps,
+  and the tree stage's hold repair inserts 594 buffers against 407.
+
+Why the placer moved those records and why the tree builder made fewer,
+deeper branches was not traced further. The RTL change of release 1.7 does not
+touch those registers.
+
 Not checked
 -----------
 
@@ -171,4 +201,5 @@ Not checked
   vectors assume the reset taps.
 - No run sends a burst after block n+255 starts, which the reference pairs
   with block n+256.
-- The higher hold-buffer count (1,038 against 721) was not traced.
+- The hold buffers and the core_clk tree were compared with release 1.6's
+  as far as the section above says, and no run was made to win either back.

@@ -6,7 +6,8 @@ Release 1.7 repairs two cases that release 1.6 left wrong at the top's ports
 release 1.3's and is not rebuilt differently. The RTL change is commit
 ``69d0df1``, the placement change ``a5a2389``, and the testbench and its make
 target follow in ``5fe27b2`` and ``4ba5f13``. Commit ``b0ff6da`` holds the
-configuration that the sign-off below ran with.
+configuration that the sign-off below ran with, and the release is commit
+``fb567ff``, which adds changes to documents and records only.
 
 Repairs
 -------
@@ -97,6 +98,8 @@ The layout of run top17-2 (commit ``a5a2389``, the same RTL and flow as
 (``make top-reports``, ``make hold-classes-top``, ``make check-spares``) and
 by trial so17-trial, a run of ``signoff`` on the top with every check but
 those that need the lane's report, the netlists' simulation and the decks.
+The release run make-signoff-9 rebuilt the same layout and gave the same
+figures (section Sign-off).
 
 ======================== ======================= =======================
 Figure                   Release 1.6             Release 1.7
@@ -122,43 +125,57 @@ Static IR drop, top      1.48%                   1.47%
 Sign-off
 --------
 
-A clean-clone ``make signoff`` of ``b0ff6da`` (run make-signoff-8) started at
-14:27:01 UTC and was stopped at 14:32 in the top's detailed route, because it
-could not end within the working session. The levels were then signed off on
-the checkout build of top17-2 with ``make signoff-lane`` and then
-``make signoff-top``, both with ``SIGNOFF_FLAGS=--release`` (runs so17-lane
-and so17-top-a). ``make signoff-own THREADS=2`` ran beside the lane's sign-off
-on the same build, with ``rtl/``, ``tb/`` and the flow of ``b0ff6da``
-(run own17, 14:43:16 to 14:55 UTC), and every own check passed:
+Run make-signoff-9 ran ``make signoff THREADS=4 SIGNOFF_JOBS=12
+SIGNOFF_FLAGS=--release`` in a clean clone of commit ``fb567ff``, which holds
+``b0ff6da``'s sources, flow and sign-off configuration with later changes to
+documents and records only. It built both levels from RTL to GDS from 16:44:47
+to 17:04:25 UTC. The routed DEFs of both levels equal those of the checkout
+build top17-2 byte for byte, and every own report equals top17-2's, so the
+figures above are make-signoff-9's as well. The own checks ran from 17:04:25 to
+17:21:23 UTC and every one passed, among them check-sources and
+sim-repairs:
 
 .. code-block:: text
 
-   check-sources: the routed lane's DEF and netlist equal release 1.3's, byte for byte
-   own: make sim-repairs, 14:55:23 UTC
+   sim-repairs: every run passes on rtl/ and fails on the RTL before its repair, end 17:21:23
    own: every check passed
 
-Run so17-lane, ``make signoff-lane SIGNOFF_JOBS=13 SIGNOFF_FLAGS=--release``
-from 14:32:46 to 15:25:38 UTC, gave SIGNOFF PASS for the lane:
+The lane's sign-off ran from 17:04:25 to 17:59:24 UTC, the top's from
+17:59:24 to 19:04:53 UTC:
 
 .. code-block:: text
 
+   PASS  mutants      2 of 2 items passed, 2690 s
    PASS  record       17 of 17 items passed, 0 s
-   SIGNOFF PASS ulc_lane: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+   SIGNOFF PASS ulc_lane: 27 passed; not applicable: lock, frozen, macros, antenna, rebuilt, levels, faults
 
-The top's whole run would have ended after the session, since its DRC and
-mutants took about an hour each in make-signoff-7. Its checks were therefore
-split at 15:25 UTC into three runs with their own output folders and the
-normal bars, since ``signoff`` runs a release only whole: every check but the
-DRC and the mutants (so17-top-a), the DRC (so17-top-drc) and the mutants
-(so17-top-mut). By 15:59 UTC, when the session's time ran out, so17-top-a had
-passed lock, design, size, structure, crossings, placement, grid and LVS, and
-so17-top-drc and so17-top-mut had not ended. With trial so17-trial, which
-passed bench, routing, macros, power, IR, corners, parasitics, slack, clocks,
-electrical, SDC, constrained and exceptions on the same layout, the top's
-coverage, mutants, gate-level simulation, equivalence and RTL match, DRC,
-levels, goals and record checks remain unjudged for release 1.7. The
-project's own ``make eq-final`` proved both routed netlists equal to the RTL.
-No clean clone has given SIGNOFF PASS for release 1.7.
+   PASS  coverage     18 of 18 items passed, 2559 s
+   PASS  gatesim      24 of 24 items passed, 2639 s
+   PASS  power        12 of 12 items passed, 3365 s
+   PASS  mutants      2 of 2 items passed, 3885 s
+   PASS  drc          3 of 3 items passed, 3913 s
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  goals        2 of 2 items passed, 0 s
+   PASS  record       17 of 17 items passed, 0 s
+   figures: ... power_mw=216.49 period_ns=0.94118 setup_slack_ns=0.01
+   SIGNOFF PASS ulc_top: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults
+
+   signoff: end 2026-12-24 19:04:53 UTC
+   signoff: every step passed
+
+The top's coverage is 99.0% of lines and 98.5% of branches, and its mutant
+check caught 29 of 30 and 17 of 20 in control logic. The lane's are 97.8% and
+94.2%, 28 of 30 and 14 of 20. The clean clone has no lock folder beside it, so
+the lock check is not applicable there. On the checkout, ``signoff run
+signoff/ulc_lane.toml --only lock`` and the same for ``ulc_top`` gave LOCK
+PASS, 3 of 3 items each.
+
+An earlier clean-clone run of ``b0ff6da`` (make-signoff-8) was stopped in the
+top's detailed route at 14:32 UTC, since it could not end within the working
+session. The levels' sign-off then ran on the checkout build of top17-2: the
+lane gave SIGNOFF PASS (so17-lane), and the top's checks, split in three runs
+for time (so17-top-a, -drc and -mut), did not end. Run make-signoff-9
+replaces them.
 
 Hold buffers and the clock tree
 -------------------------------

@@ -339,6 +339,10 @@ so17-top-a          top   signoff split    --     --      --    --       --    -
                           for time; 8
                           checks passed,
                           unfinished
+make-signoff-9      both  release 1.7,     +10.1  0       +10.2 102      0     1,038 hold   release_1.7.rst
+                          from a clean                                         buffers
+                          clone with the
+                          release bars
 =================== ===== ================ ====== ======= ===== ======== ===== ============ ================
 
 The RTL was frozen at commit ``384edf9``, after runs lane-signoff-3 and the

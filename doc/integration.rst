@@ -11,10 +11,12 @@ AHB fabric on its north edge. These notes give what you need for that. The
 ports and registers are specified in the interface specification, and the
 function, clocks and floorplan in the specification and plan.
 
-These notes describe release 1.7 (commit ``b0ff6da``). Its lane is
-release 1.3's, and the lane's routed DEF and netlist equal release 1.3's byte
-for byte. Its top was built again from RTL that repairs two cases that
-release 1.6 left wrong at the ports (review rows V4 and V5):
+These notes describe release 1.7 (commit ``fb567ff``, whose RTL, flow and
+configuration are those of ``b0ff6da``), and its run of record is
+make-signoff-9. Its lane is release 1.3's, and the lane's routed DEF and
+netlist equal release 1.3's byte for byte. Its top was built again from RTL
+that repairs two cases that release 1.6 left wrong at the ports (review rows
+V4 and V5):
 
 - A core register read cut by a core reset of 3 or 4 core cycles no longer
   returns the data of the previous core register read, since the register
@@ -24,14 +26,11 @@ release 1.6 left wrong at the ports (review rows V4 and V5):
   cycles, below the 8 us error delay with the record latency added. A burst
   that comes before block n-1 starts is taken for the frame before.
 
-Release 1.7 has no clean-clone ``make signoff``. Its layout figures below
-are those of release 1.6 (make-signoff-7), which each table names, unless a
-table names run top17-2, the checkout build of release 1.7. Against release
-1.6 the top holds 50,752 cells of 8,350.0 um^2 (52,270 of 8,467.6), 1,038 of
-them hold buffers (721), its global route ends 102 tracks over the reserve
-(105), its core_clk insertion is 486.9 ps at SS (458.3), and its power at TT
-is 216.49 mW (216.63), by the project's own reports on top17-2 and a trial
-sign-off of the top on it.
+Against release 1.6 (make-signoff-7), the top of make-signoff-9 holds 50,752
+cells of 8,350.0 um^2 (52,270 of 8,467.6), 1,038 of them hold buffers (721),
+its global route ends 102 tracks over the reserve (105), its core_clk
+insertion is 486.9 ps at SS (458.3), and its power at TT is 216.49 mW
+(216.63).
 
 Release 1.6 repaired three faults of release 1.5, each of which gave wrong
 data at the ports with no flag (review rows V1 to V3):
@@ -57,17 +56,19 @@ The interface specification now also gives the first frame mark that a
 joined lane takes after a converter reset, the restart rule of the synthesis
 and the wait states of TAP_CMD.
 
-The run of record, make-signoff-7, ran ``make signoff`` on a clean checkout:
-both levels from RTL to GDS, sign-off whole on the lane and the top under the
-release bars, and the project's own checks on them, among them the reports
-across the lanes and the top with the routed lane in all eight places (``make
-top-reports``, called "top reports" below). Both levels gave SIGNOFF PASS
-under the release bars, and every own check passed, among them the runs of the
-three repairs, which pass on release 1.6's RTL and fail on release 1.5's
-(``make sim-repairs``). Every table names the run of each figure, and a table
-that names an earlier run gives figures that release 1.6 did not measure
-again. A figure marked "estimate" rests on the SRAMs' typical-only timing view
-or on the SRAM powers assumed in section Power.
+The run of record, make-signoff-9, ran ``make signoff THREADS=4
+SIGNOFF_JOBS=12 SIGNOFF_FLAGS=--release`` on a clean checkout from 16:44 to
+19:04 UTC: both levels from RTL to GDS, sign-off whole on the lane and the top
+under the release bars, and the project's own checks on them, among them the
+reports across the lanes and the top with the routed lane in all eight places
+(``make top-reports``, called "top reports" below). Both levels gave SIGNOFF
+PASS under the release bars, and every own check passed, among them the runs
+of the five repairs, each of which passes on release 1.7's RTL and fails on
+the release before its repair (``make sim-repairs``). Every table names the
+run of each figure, and a table that names an earlier run gives figures that
+release 1.7 did not measure again. A figure marked "estimate" rests on the
+SRAMs' typical-only timing view or on the SRAM powers assumed in section
+Power.
 
 .. list-table::
    :header-rows: 1
@@ -110,10 +111,10 @@ or on the SRAM powers assumed in section Power.
      - Top built from RTL with three repairs at its ports (review rows V1 to
        V3), on release 1.3's lane
    * - 1.7
-     - ``b0ff6da``
-     - top17-2, so17-lane, so17-top-a
+     - ``fb567ff``
+     - make-signoff-9
      - Top built from RTL with two repairs at its ports (review rows V4 and
-       V5), on release 1.3's lane; no clean-clone sign-off
+       V5), on release 1.3's lane
 
 
 Outline and floorplan
@@ -135,7 +136,7 @@ The outlines were fixed at RTL freeze, as the specification and plan derives
 them in section Outlines at RTL freeze. Each comes from the cells of the
 frozen netlist and the starting utilization of its level, 58% for the lane
 and 52% for the top's own core. The sign-off goal ``die_area_um2`` holds each
-level to its outline, and the routed DEFs of both levels in make-signoff-7
+level to its outline, and the routed DEFs of both levels in make-signoff-9
 have exactly these sizes.
 
 .. list-table::
@@ -192,7 +193,7 @@ blocks cells there and places routing obstructions on M1 to M6, and no top
 port is placed on the south edge over it. The top's M7 supply straps cross the
 keep-out like the rest of the die, four VDD and four VSS straps at the pitch
 given in section Power. The top's router may also use M7 there, although in
-make-signoff-7 no signal wire of the top crosses the keep-out on any layer. M8
+make-signoff-9 no signal wire of the top crosses the keep-out on any layer. M8
 and M9 are free.
 
 You can therefore route the monitor on M1 to M6 inside the keep-out and leave
@@ -210,10 +211,10 @@ edge, on M4 on the west and east edges and on M5 on the north and south
 edges. Within a group the pins are at least two tracks apart (0.096 um). The
 flow's pin script (``flow/top/floorplan.tcl``) keeps each group inside the
 region of the third column, and the pin placer chooses the places within it.
-The spans in the fourth column are those of the routed DEF of make-signoff-7.
+The spans in the fourth column are those of the routed DEF of make-signoff-9.
 They can move within the region whenever the top is built again, and pins of
 the west, east and north edges moved between releases 1.3 and 1.5 and again
-between releases 1.5 and 1.6. The converter pins and the lanes' scan pins kept
+in releases 1.6 and 1.7. The converter pins and the lanes' scan pins kept
 their places.
 
 .. list-table::
@@ -223,35 +224,35 @@ their places.
    * - Ports
      - Edge
      - Region
-     - Span in make-signoff-7
+     - Span in make-signoff-9
      - Layer
    * - ``err_out_*`` (32), ``sum_in_*`` (44)
      - West
      - y = 226.260 to 241.380, upper half of the band
-     - y = 226.332 to 229.788 (``err_out_*``) and 228.252 to 233.532
+     - y = 226.332 to 229.692 (``err_out_*``) and 227.868 to 233.532
        (``sum_in_*``), the two groups interleaved where they overlap
      - M4
    * - ``err_in_*`` (32), ``sum_out_*`` (44)
      - East
      - y = 226.260 to 241.380
-     - y = 226.332 to 235.068, the two groups interleaved
+     - y = 226.332 to 235.356, the two groups interleaved
      - M4
    * - ``ahb_*`` (86), ``hclk``, ``hresetn``
      - North
      - x = 218.754 to 281.361, over the west half of the spine
-     - x = 218.844 to 238.620 (``hresetn`` at 229.788, ``hclk`` at
-       230.268)
+     - x = 218.844 to 240.924 (``hresetn`` at 228.732, ``hclk`` at
+       232.860)
      - M5
    * - ``core_clk``, ``core_rst_n``, ``scan_en``, ``test_mode``,
        ``scan_in[17:16]``, ``scan_out[17:16]``
      - North
      - x = 281.361 to 293.361, the middle 12 um
-     - x = 281.436 to 293.340 (``core_clk`` at 293.052)
+     - x = 281.436 to 293.340 (``core_clk`` at 288.060)
      - M5
    * - ``syn_out_*`` (33)
      - North
      - x = 293.361 to 355.968, over the east half of the spine
-     - x = 329.148 to 341.148
+     - x = 352.572 to 355.932
      - M5
    * - ``scan_in`` and ``scan_out`` bits 2k and 2k+1 (4 per lane)
      - North
@@ -267,7 +268,7 @@ their places.
 
 Under each lane the converter pins lie, from west to east, in the order
 ``rxN_rst_n``, ``rxN_frame``, ``rxN_data[5]`` to ``rxN_data[2]``,
-``rxN_clk``, ``rxN_data[0]``, ``rxN_data[1]`` in make-signoff-7. Route them
+``rxN_clk``, ``rxN_data[0]``, ``rxN_data[1]`` in make-signoff-9. Route them
 from the tile as one matched group, because the window of section Converter
 ports is counted at these pins.
 
@@ -287,7 +288,7 @@ DEF. The chip's grid must meet them from M8.
    :widths: 30 70
 
    * - Item
-     - Value (make-signoff-7)
+     - Value (make-signoff-9)
    * - M7 straps
      - 53 VDD and 53 VSS, vertical, 0.544 um wide, each net at a pitch of
        10.8 um across the whole die, from y = 0.531 to 241.389
@@ -312,9 +313,9 @@ The statement of work allows a static drop of 3% on each rail for the block,
 from the M7 straps down to the cells. The levels' drops add, so the 3% is
 split 1.0% to the lane and 2.0% to the top, and none of it is left for the
 chip. The drop in the chip's grid down to the M7 straps is yours and
-comes on top of these figures. Measured, the two levels take at most 1.74%
+comes on top of these figures. Measured, the two levels take at most 1.73%
 together, on VSS, so if you want the whole path from the bumps within 3%, the
-chip's grid may take up to 1.26% at the block.
+chip's grid may take up to 1.27% at the block.
 
 .. list-table::
    :header-rows: 1
@@ -327,14 +328,14 @@ chip's grid may take up to 1.26% at the block.
    * - Lane
      - 1.0%
      - 0.24% on VDD, 0.26% on VSS
-     - make-signoff-7
+     - make-signoff-9
    * - Top
      - 2.0%
-     - 1.37% on VDD, 1.48% on VSS (estimate)
-     - make-signoff-7
+     - 1.36% on VDD, 1.47% on VSS (estimate)
+     - make-signoff-9
    * - Both levels
      - 3.0%
-     - 1.74% at most
+     - 1.73% at most
      -
 
 The drops were computed with the activity of the testbench's sustained
@@ -362,7 +363,7 @@ sign-off configuration holds:
      - 2 mW
      - 2 mW
 
-The block's power in the workload run is 216.63 mW at TT (make-signoff-7,
+The block's power in the workload run is 216.49 mW at TT (make-signoff-9,
 estimate).
 
 
@@ -385,35 +386,35 @@ and balance your own logic against the block's insertion given here.
    * - ``core_clk``
      - Mean arrival at the top's registers, from which the chain and
        synthesis budgets count
-     - 393.6 ps
-     - 235.7 ps
-     - make-signoff-7
+     - 416.4 ps
+     - 252.7 ps
+     - make-signoff-9
    * - ``core_clk``
      - Mean arrival over all 70,828 core_clk flops, lanes included
-     - 402.7 ps
-     - 246.1 ps
-     - make-signoff-7, top reports
+     - 424.8 ps
+     - 262.5 ps
+     - make-signoff-9, top reports
    * - ``core_clk``
      - Latest arrival at any flop (limit 590 ps)
-     - 458.3 ps
-     - 286.9 ps
-     - make-signoff-7, top reports
+     - 486.9 ps
+     - 305.9 ps
+     - make-signoff-9, top reports
    * - ``core_clk``
      - Skew across the lanes and the top (limit 100 ps)
-     - 74.2 ps
-     - 61.4 ps
-     - make-signoff-7, top reports
+     - 75.7 ps
+     - 61.6 ps
+     - make-signoff-9, top reports
    * - ``hclk``
      - Mean arrival at the top's registers, from which the AHB budgets count
-     - 401.3 ps
-     - 223.0 ps
-     - make-signoff-7
+     - 407.0 ps
+     - 228.6 ps
+     - make-signoff-9
    * - ``rxN_clk``
      - Latest arrival at a lane's converter flops, worst of the eight
        (limit 350 ps)
      - 172.9 ps
-     - 101.6 ps
-     - make-signoff-7, top reports
+     - 101.5 ps
+     - make-signoff-9, top reports
 
 Balance the chip's link registers and its AHB fabric to the mean arrivals of
 ``core_clk`` and ``hclk`` at both corners. The port budgets in section Port
@@ -504,21 +505,21 @@ The budgets assume more of the link than its delay:
   so the wire after the pin must cover the hold time of your register.
 
 Every port path meets its budget. The worst slack over all of the top's paths,
-port paths included, is +10.4 ps of setup at SS and +10.1 ps of hold at FF
-(make-signoff-7, estimate). From release 1.1 a recovery stage after detailed
+port paths included, is +10.1 ps of setup at SS and +10.2 ps of hold at FF
+(make-signoff-9, estimate). From release 1.1 a recovery stage after detailed
 routing moves cells from SLVT to LVT as long as every path keeps 10 ps of
 setup slack in both modes and at both corners, so the worst setup slack lies
 near that floor. From release 1.5 it leaves the cells on the paths from the
 inputs and to the outputs alone, because flat timing places the port budgets
 by the mean clock arrival of every register, lanes included, and reads those
 paths up to 10.4 ps below the top's own timing. Flat setup is +10.0 ps at SS
-(top reports of make-signoff-7).
+(top reports of make-signoff-9).
 
 Converter ports
 ---------------
 
 At the slow and the fast corner the block keeps these margins against the
-converter window, worst of the eight lanes (top reports of make-signoff-7).
+converter window, worst of the eight lanes (top reports of make-signoff-9).
 They bound the skew that you may add between ``rxN_clk`` and its data on the
 way from the tile to the pins. The top's hold repair leaves the converter data
 nets alone, so that no hold buffer delays one of a lane's seven inputs against
@@ -532,14 +533,14 @@ the others.
      - SS
      - FF
    * - Setup margin, by which data may arrive later than the window states
-     - 354.5 ps
-     - 314.2 ps
+     - 354.6 ps
+     - 314.0 ps
    * - Hold margin, by which data may change earlier
      - 161.3 ps
      - 235.3 ps
    * - Data delay spread over a lane's seven inputs (limit 40 ps)
-     - 4.7 ps
-     - 1.1 ps
+     - 4.8 ps
+     - 1.2 ps
 
 
 Resets
@@ -674,19 +675,19 @@ first seven flops capture on the falling edge of the scan clock. Every chain
 has an even number of inverting links, so every ``scan_out`` gives the data
 as loaded. In releases 1.3 and 1.4 chain 16 had 12,051 flops and gave the
 complement. The longest chain sets the shift time, 12,076 cycles or 120.8 us a
-load at 100 MHz. The counts are those of make-signoff-7 and include the spare
+load at 100 MHz. The counts are those of make-signoff-9 and include the spare
 flops (section Spare cells).
-``scan_en`` reaches every scan flop through a buffer tree of the top (908
-buffers in make-signoff-7).
+``scan_en`` reaches every scan flop through a buffer tree of the top (352
+buffers in make-signoff-9).
 
 The tree stage stitches the chains again once the clock trees are built. Each
 chain visits its flops leaf by leaf, with the leaves in falling order of their
 clock arrival, so that a link between two leaves launches from the later one.
-In make-signoff-7 this leaves 287 hold buffers on the scan links of a lane and
-165 in the top, against 2,559 and 5,160 in make-signoff-1. The chains keep the
+In make-signoff-9 this leaves 287 hold buffers on the scan links of a lane and
+171 in the top, against 2,559 and 5,160 in make-signoff-1. The chains keep the
 domains, ports and lengths of the table. The shift check of all 18 chains
 (``make check-scan-top``, flush with zeros and ones and a pseudo-random
-pattern) passed on the routed netlist of make-signoff-7, with the routed
+pattern) passed on the routed netlist of make-signoff-9, with the routed
 lane's netlist in each lane.
 
 In the shift mode the constraints leave the D pins of flops out of the hold
@@ -694,7 +695,7 @@ checks on paths from each lane's elastic-buffer write side and from the top's
 register handshake. Those paths reach their flops only at the D pin, which
 shift does not select, because ``scan_en`` holds SE at 1 on every scan flop.
 ``make check-shift-enable`` and ``make check-shift-enable-top`` check this
-on the routed netlists, and both passed in make-signoff-7. The functional mode
+on the routed netlists, and both passed in make-signoff-9. The functional mode
 times these paths in full.
 
 
@@ -861,10 +862,10 @@ Estimates
 The SRAMs are the kit's fakeram macros, with a LEF abstract and a typical-only
 Liberty view and no layout. Every figure that rests on them is an estimate:
 
-- setup and hold slack of the top (make-signoff-7) and of the flat design
+- setup and hold slack of the top (make-signoff-9) and of the flat design
   (its top reports), since paths start and end at SRAM pins, which carry the
   doubled derate of the constraints
-- the top's static IR drop and power (make-signoff-7), which rest on the
+- the top's static IR drop and power (make-signoff-9), which rest on the
   assumed SRAM powers
 
 The figures of the lane alone and the converter margins involve no SRAM. The
@@ -874,20 +875,19 @@ register tree: a buffer beside a driver of the tree, the wire to the SRAM,
 delay cells where the lead needs them and a driver beside the SRAM's pins
 (specification and plan, section SRAM clock branches). The branches clock
 every SRAM ahead of the top's core registers, by a planned 90 ps at SS. On the
-extracted top the SRAMs lead the mean of the top's own flops by 80.1 to 103.9
-ps at SS and by 55.4 to 73.8 ps at FF, except ``u_hist.u_hist6``, which leads
-by 143.7 ps at SS and 91.9 ps at FF (flat core clock report, top reports of
-make-signoff-7). The lead offsets the SRAMs' 50 ps hold time, which spares
+extracted top the SRAMs lead the mean of the top's own flops by 76.5 to 119.8
+ps at SS and by 56.6 to 82.7 ps at FF (flat core clock report, top reports of
+make-signoff-9). The lead offsets the SRAMs' 50 ps hold time, which spares
 their input paths hold buffers.
 
 Hold is repaired by the tree stage and, on the extracted wires, after detailed
 routing. A recovery stage then takes out the hold buffers that no path needs.
-The routed top holds 721 hold buffers in make-signoff-7, 70 of them at SRAM
-inputs, against 822 in release 1.5 (make-signoff-6), 4,612 in release 1.3
-(make-signoff-4) and 3,354 in release 1.2 (make-signoff-3). The lead was
-planned for the fakeram view, so plan it again for the real memories' hold
-time and clock to output (``top_sram_clock_lead`` in
-``flow/top/settings.tcl``).
+The routed top holds 1,038 hold buffers in make-signoff-9, 31 of them at SRAM
+inputs, against 721 in release 1.6 (make-signoff-7), 822 in release 1.5
+(make-signoff-6), 4,612 in release 1.3 (make-signoff-4) and 3,354 in release
+1.2 (make-signoff-3). The lead was planned for the fakeram view, so plan it
+again for the real memories' hold time and clock to output
+(``top_sram_clock_lead`` in ``flow/top/settings.tcl``).
 
 
 Spare cells
@@ -935,21 +935,22 @@ each level's spares by kind and clock, and shows that release 1.2's change
 (20 gates in spare kinds, 8 of them AOI or OAI) finds its gates within 25 um
 of the eight ``CTRL.lane_en`` registers.
 
-In release 1.6 every spare of both levels is free, as in release 1.5. The
-top's 454 spares are 42 tie cells and 412 gates and flops: 84 AOI22, 84 OAI22,
-84 INV, 42 NAND2, 42 NOR2, 21 XOR2, 21 BUF and 34 flops (32 on ``core_clk``, 2
-on ``hclk``). The dense row over the ``CTRL`` registers holds 16 AOI22, 16
-OAI22, 16 INV, 8 NAND2, 8 NOR2, 4 XOR2, 4 BUF and 8 ``core_clk`` flops. The
-lane's 330 spares are those of release 1.3. The ``hclk`` group and the dense
-row follow ``top_ahb`` and the ``CTRL`` registers wherever global placement
-puts them. In make-signoff-7 the four groups of the dense row are centred at y
-= 224.1 um from x = 158.8 to 191.2 um, and the ``hclk`` group at x = 178.7 um,
-y = 238.1 um, beside the ``lane_en`` registers at x = 170.8 to 179.6 um. These
-places were not compared with release 1.5's, so take every group's place from
-this release's DEF. A change of release 1.2's size finds its 20 gates among
-the spares within 15.6 um of its registers (spare report of make-signoff-7). A
-later change in the metal layers alone may use any of these spares, and its
-method is in the specification and plan, section Metal-only changes.
+In release 1.7 every spare of both levels is free, as in releases 1.5 and
+1.6. The top's 454 spares are 42 tie cells and 412 gates and flops: 84 AOI22,
+84 OAI22, 84 INV, 42 NAND2, 42 NOR2, 21 XOR2, 21 BUF and 34 flops (32 on
+``core_clk``, 2 on ``hclk``). The dense row over the ``CTRL`` registers holds
+16 AOI22, 16 OAI22, 16 INV, 8 NAND2, 8 NOR2, 4 XOR2, 4 BUF and 8 ``core_clk``
+flops. The lane's 330 spares are those of release 1.3. The ``hclk`` group and
+the dense row follow ``top_ahb`` and the ``CTRL`` registers wherever global
+placement puts them. In make-signoff-9 the four groups of the dense row are
+centred at y = 224.1 um from x = 204.2 to 236.6 um, over the ``lane_en``
+registers at x = 211.7 to 226.8 um, and the ``hclk`` group at x = 220.0 um,
+y = 235.2 um. These places move whenever the top is built again, so take every
+group's place from this release's DEF. A change of release 1.2's size finds
+its 20 gates among the spares within 9.1 um of its registers (spare report of
+make-signoff-9). A later change in the metal layers alone may use any of these
+spares, and its method is in the specification and plan, section Metal-only
+changes.
 
 
 Limitations and open items
@@ -960,31 +961,31 @@ Limitations and open items
   block again with their real views. The top's DRC took each SRAM as its LEF
   pins.
 - The top's global route ends 102 tracks over the router's reserve on 87
-  gcell edges, 87 tracks of them on 79 edges in the north band (top17-2),
-  against 105 tracks on 92 edges in release 1.6 (make-signoff-7). Detailed
-  routing ends with no violation.
-- The top's power at TT on the workload is 216.49 mW (top17-2, estimate),
-  0.31 mW over release 1.3's 216.18 mW (make-signoff-4).
+  gcell edges, 87 tracks of them on 79 edges in the north band
+  (make-signoff-9), against 105 tracks on 92 edges in release 1.6
+  (make-signoff-7). Detailed routing ends with no violation.
+- The top's power at TT on the workload is 216.49 mW (make-signoff-9,
+  estimate), 0.31 mW over release 1.3's 216.18 mW (make-signoff-4).
 - The top's IR drop assumes the supply at every M7 strap, not the chip's bumps
   and grid.
 - The shipped top was timed flat across the lanes and the top in both modes at
-  SS, TT and FF (top reports of make-signoff-7), and every figure is at or
+  SS, TT and FF (top reports of make-signoff-9), and every figure is at or
   above 0. The worst setup is +10.0 ps at SS in the functional mode, inside
-  lane 0 (``u_fft.out_count[0]`` to ``pair01_re[19]``). The worst hold is +9.3
-  ps at FF in both modes, inside lane 3 (``u_ebuf.u_sync_rd.meta[1]`` to the
-  scan input of ``u_core_reset_rx.g_stretch.history[6]``). Every path from a
-  converter reset ``rxN_rst_n`` holds by 11.9 ps or more in shift at FF
-  (``rx7_rst_n``, against 19.0 ps in release 1.5), since the lane's views keep
-  that hold check and the top's hold repair covers it (on release 1.1's layout
-  lane 7's missed by 0.8 ps). In shift the top delivers ``core_clk`` to the
-  lanes' pins about 150 ps after ``rxN_clk`` at SS (run top-route-4, not
-  measured again). The flat runs time the lanes' paths between the two clocks
-  with the top's trees. In lanes 0 and 7 no path from a converter-clock flop
-  into a core-clock flop carries a hold check in shift, since those paths
-  start at the elastic buffer's write side, which the shift constraints leave
-  out of the hold checks at D pins.
-- DRC reports 120,233 markers in 14 rules that the kit's stock blocks break
-  too in the top, and 15,021 in 12 such rules in the lane (make-signoff-7).
+  lane 7 (``u_fft.out_count[0]`` to ``pair01_re[19]``). The worst hold is +9.3
+  ps at FF in both modes, inside lane 1 in the functional mode and lane 2 in
+  shift (``u_ebuf.u_sync_rd.meta[1]`` to the scan input of
+  ``u_core_reset_rx.g_stretch.history[6]``). Every path from a converter reset
+  ``rxN_rst_n`` holds by 17.1 ps or more in shift at FF (``rx1_rst_n``), since
+  the lane's views keep that hold check and the top's hold repair covers it (on
+  release 1.1's layout lane 7's missed by 0.8 ps). In shift the top delivers
+  ``core_clk`` to the lanes' pins about 150 ps after ``rxN_clk`` at SS (run
+  top-route-4, not measured again). The flat runs time the lanes' paths
+  between the two clocks with the top's trees. In lanes 0 and 7 no path from a
+  converter-clock flop into a core-clock flop carries a hold check in shift,
+  since those paths start at the elastic buffer's write side, which the shift
+  constraints leave out of the hold checks at D pins.
+- DRC reports 122,161 markers in 14 rules that the kit's stock blocks break
+  too in the top, and 15,021 in 12 such rules in the lane (make-signoff-9).
   Sign-off's deck ran on a sample of windows, 290 of the top's 1,450 and 36
   of the lane's 126, so markers outside them are not counted. Your chip-level
   DRC will see them.
@@ -1002,7 +1003,7 @@ Limitations and open items
 - The residual corner of review row R18, a late sum burst that paired with
   sums stored before every lane left, is closed in release 1.6 by the repair
   of row V3, which the testbench's run ``idle_lap`` covers.
-- Sign-off's mutant check of make-signoff-7 leaves 4 survivors in the top (1
+- Sign-off's mutant check of make-signoff-9 leaves 4 survivors in the top (1
   of its 30 mutants over all modules and 3 of its 20 in control logic) and 8
   in the lane (2 and 6). The testbench's notes (``tb/README.rst``, section
   Surviving mutants) give the reasons for the top's four and for seven of the

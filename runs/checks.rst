@@ -342,3 +342,39 @@ the extra bench. The trial does not measure CI's length against its aim of
 20 minutes, since the release run's sign-off shared the machine. An earlier
 trial of commit ``60ee064`` was stopped at 04:52 to leave the machine to the
 release run. Its length on an idle machine was not measured here.
+
+CI at release 1.7
+-----------------
+
+Release 1.7 adds the runs ``short_reset_read`` and ``late_errors`` to the
+extra bench of the top's function check. One trial ran ``.ci/run`` from a
+fresh clone of commit ``5f125ba`` (release 1.7's sources) with ``env -i``, an
+empty home folder, and only ``PATH`` and ``FLOW_HOME`` passed, on a machine of
+15 cores with nothing else running, right after the release run
+make-signoff-9.
+
+=================================== =================
+Figure                              ``5f125ba``
+=================================== =================
+Start (UTC)                         19:09:32
+End (UTC)                           19:50:33
+Whole ``.ci/run``                   41.0 min
+Top: bench, from the start          1,027 s
+Top: coverage, from the start       1,118 s
+Top: mutants, from the start        2,457 s
+Lane: bench, from the start         2,060 s
+Load during the run                 3.0 to 11.2
+=================================== =================
+
+Every step passed. CI misses its aim of 20 minutes by 21 minutes. The
+machine was not the limit, since its load stayed between 3 and 6 for most of
+the run. Each simulator build spends about 16 minutes compiling one C++ file
+of 13.7 MB (10.6 MB at release 1.6). Most of it is a single function of
+188,309 lines, the testbench's main initial block with the tasks of every run
+inlined into it, and the other files had compiled within the first two
+minutes. The top's check builds the model for the
+bench and again for the mutants one after the other, and the lane's check
+builds it for the bench and again for coverage, so each check waits for two
+such builds. Moving the runs' procedures out of that block, for example into
+modules of their own, would let the build compile them side by side. That changes the
+testbench, which release 1.7 does not, and was not tried.

@@ -177,6 +177,58 @@ lane gave SIGNOFF PASS (so17-lane), and the top's checks, split in three runs
 for time (so17-top-a, -drc and -mut), did not end. Run make-signoff-9
 replaces them.
 
+Manifest
+--------
+
+``make -j 3 handoff THREADS=2`` ran in the clone of make-signoff-9 after its
+sign-off, from 19:52 to 20:07 UTC, and its own checks of the stand-alone SDC
+passed (24 PASS lines, largest difference 0.00 ps against a tolerance of
+2.0 ps). The lane's DEF, LEF and netlist equal those of release 1.5's
+manifest byte for byte. The SPEF of each level is the same file at every
+corner, since the kit has one set of extraction rules. Its manifest
+(``build/handoff/MANIFEST``, 34 views):
+
+.. code-block:: text
+
+   commit fb567ff0f20a4f81d06fd04e66b4748c9e30eca3
+   tree clean
+
+   view                                        bytes  sha256
+   ulc_lane/ulc_lane.def                    51845765  df9008eb29fde40d0e74bc6a4a9485dcf6171ef5c0ac62077f232f7172bcd6b1
+   ulc_lane/ulc_lane.gds                    56856420  fda0374e558c3ae7d6dc3d71598b0e22b18e9eaeb32c67bcbf8fc176b4345bad
+   ulc_lane/ulc_lane.lef                       34175  38642e5151c14cfceb34430ed0cb27e17d950ecd61a2b87bfc8fc9699cbdb91e
+   ulc_lane/ulc_lane.odb                   105735400  31a54205a828477578902bdead281c7e57335a9ed00901060c847c95238f965b
+   ulc_lane/ulc_lane.v                       4968918  180ab8159cdc7b93fdde3382337fd9361ac9ab4e424f40a36d1fc4813fb8f020
+   ulc_lane/ulc_lane_FF.lib                   503908  a3c124d3a86478939337174c0a25b1e0727372edb6229bc16f48bc7e1c035283
+   ulc_lane/ulc_lane_FF.spef                38642786  72c5bf524d1781c28b5930e54c12ca72ff05b07f79f92a9c665c199c7c5084c4
+   ulc_lane/ulc_lane_SS.lib                   526847  c8e01e1833a25c4a6c9c38e0e5534c6b352c644384bf79dc94e21677e9664fd7
+   ulc_lane/ulc_lane_SS.spef                38642786  72c5bf524d1781c28b5930e54c12ca72ff05b07f79f92a9c665c199c7c5084c4
+   ulc_lane/ulc_lane_TT.lib                   521812  4ce0b189ec9fd6de1edeb8eca38297275c93c806cd9b433b7312d0fe911d7f51
+   ulc_lane/ulc_lane_TT.spef                38642786  72c5bf524d1781c28b5930e54c12ca72ff05b07f79f92a9c665c199c7c5084c4
+   ulc_lane/ulc_lane_func_FF.sdc               62345  b204686b6c2722119e177efc59b18557fdc0469dfab96e2d944825b1ad44e1ac
+   ulc_lane/ulc_lane_func_SS.sdc               62337  929589461ef3c11fcbcbef0e3ae78544d90394c444c308c6917ae069b99e8aee
+   ulc_lane/ulc_lane_func_TT.sdc               62333  46989eca6d8590c44468af73bf2d83c42453fc58a76f1e2203adec5dbc5954e1
+   ulc_lane/ulc_lane_shift_FF.sdc             548649  37cbe186e974d0bd4e133155f6b885cb49efa647ccdc15053bce0b22938e7d91
+   ulc_lane/ulc_lane_shift_SS.sdc             548657  8bfb59f72a77ef8d1964669ee94f3ca9cd287b7a20bbac390e675f8adef91645
+   ulc_lane/ulc_lane_shift_TT.sdc             548657  56dfca438aa3b5a827b018c962cffd4e0150f219ec2155ad8ce7a7a308e278f6
+   ulc_top/ulc_top.def                     119227722  efd27aec669ef260d37ebf35fcfba10df53464e72f9ce6413d0dc7406a55df26
+   ulc_top/ulc_top.gds                     177640152  c6380b7cadea6333a04fb73ddeccb774a429d9ab4003eaae2e3fd13eafcb77a5
+   ulc_top/ulc_top.lef                         66715  c9d26156e3d2e440b03eee0c63d7ea0ffae7375ee5d84dfa80cbfc17673e8e44
+   ulc_top/ulc_top.odb                     269841069  e36e2a08ef67259dd89218002fd0ea03f70aaea07c3bd2dce322cfd1d6365718
+   ulc_top/ulc_top.v                         6923370  483c7ee7a0f137fb0f42751b83de2185e9003cf07e2116286263b95c2885d99c
+   ulc_top/ulc_top_FF.lib                    1109843  d9b6012ae95dd2fb63ca24be140914d200f37385dc069268ea7c2cacb534410f
+   ulc_top/ulc_top_FF.spef                 115528494  91ce6aa3956e093b54b4aafb293873cc279d31962a824fa14914c4edaf8efd09
+   ulc_top/ulc_top_SS.lib                    1136116  1975d725a65f8cdc476284374eeadb2a580fdf0bf1c98b69cae9126487177abc
+   ulc_top/ulc_top_SS.spef                 115528494  91ce6aa3956e093b54b4aafb293873cc279d31962a824fa14914c4edaf8efd09
+   ulc_top/ulc_top_TT.lib                    1118761  47e24b9ef48df10433c3a695fd8a54cabaf6fcc8d38294e10619d1f6b285defd
+   ulc_top/ulc_top_TT.spef                 115528494  91ce6aa3956e093b54b4aafb293873cc279d31962a824fa14914c4edaf8efd09
+   ulc_top/ulc_top_func_FF.sdc                131080  0d16d8ad996cceaacf1feecebbb3c75fe17f4b9c6e03e4879ac8c79ba14de3e7
+   ulc_top/ulc_top_func_SS.sdc                131037  c9833eac1df01402d81435e08eddc8507d6065cf95e65e45f25e5b6a760194b5
+   ulc_top/ulc_top_func_TT.sdc                131007  59630f0d36e524d995304f1c165390aba51947e43e4e09d9a8cda94539c2fd5a
+   ulc_top/ulc_top_shift_FF.sdc               879225  84051011111f0ca728d68fc3b0440782fe41a97b8d2de9db386d091d8f8acf4a
+   ulc_top/ulc_top_shift_SS.sdc               879224  c6c5bceb9cdf0e6d5d17291b8aadede762f49099a21547015d6c55bfed5d1f33
+   ulc_top/ulc_top_shift_TT.sdc               879237  5b4fe0150db036d202b27e3988ef549c342f093f273ca57619113fd8027c548a
+
 Hold buffers and the clock tree
 -------------------------------
 
